@@ -115,8 +115,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # estimated wires, and sign-off on extracted wires then read -7.68 ps of
 # setup at SS and -4.99 ps of hold at FF. Its scan_en network, repaired to
 # the slew limit exactly, read 333 ps against 320 ps.
+# The hold margin is the timing ECO's 7 ps target on the routed SPEF plus
+# 4 ps of wire estimate error: on run F3's routed database, 95% of the scan
+# inputs at FF and TT read within 4.0 ps of their extracted hold slack
+# (scripts/hold_estimate_error.tcl). The ECO pads the endpoints beyond that.
 export SETUP_SLACK_MARGIN     = 15
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 11
 export SLEW_MARGIN            = 15
 
 # =============================================================================

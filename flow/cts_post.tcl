@@ -82,6 +82,9 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # Early gated subtrees delayed and macro pins buffered, by measured arrival
 source [file join [file dirname [info script]] cts_balance.tcl]
 
+# Chains ordered by the built tree's arrivals, ahead of hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Repair on the built tree
 # The flow's own repair after the tree is skipped, since port budgets need
 # the SDC read with the tree's latencies in force.

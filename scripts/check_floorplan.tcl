@@ -9,10 +9,8 @@ set target_utilization  56.0
 set utilization_band     1.0
 set halo_min             2.0
 set channel_min         14.0
-set chain_count          8
 set signal_top_layer     M7
 set supply_layers        {M8 M9}
-set tree_order           {rec_clk core_clk host_clk}
 set pin_rules {
   {{rec_*}                          left   M4}
   {{host_* fail_flag}               right  M4}
@@ -46,10 +44,6 @@ set tech  [[ord::get_db] getTech]
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
-}
-
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
 }
 
 # =============================================================================
@@ -380,144 +374,7 @@ check "supply.macros" [expr {[llength $loose] == 0}] "[llength $loose] macro sup
 # Scan chains
 # =============================================================================
 
-# Clock port behind a clock pin, through buffers, muxes and clock gates
-array set root_of {}
-proc clock_root {net depth} {
-  global root_of tree_order
-  if {$net eq "NULL" || $depth > 12} {
-    return {}
-  }
-  set key [$net getName]
-  if {[info exists root_of($key)]} {
-    return $root_of($key)
-  }
-  set root {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $tree_order} {
-      set root [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {$root ne {} || ![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    foreach input [$driver getITerms] {
-      if {![$input isInputSignal]} {
-        continue
-      }
-      if {[string match ICG* [[$driver getMaster] getName]] && [[$input getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      set root [clock_root [$input getNet] [expr {$depth + 1}]]
-      if {$root ne {}} {
-        break
-      }
-    }
-  }
-  set root_of($key) $root
-  return $root
-}
-
-# Next chain element on a net, seen through buffers
-proc chain_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend sinks $inst
-    } elseif {[string match DLL* $master] && $pin eq "D"} {
-      lappend sinks $inst
-    } elseif {[is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[chain_sinks [$output getNet]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend sinks [$bterm getName]
-    }
-  }
-  return $sinks
-}
-
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-
-set chained 0
-set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    check "scan.chain$chain" 0 "no scan_in\[$chain\] net"
-    continue
-  }
-  set net [$port getNet]
-  set trees {}
-  set lockups 0
-  set changes 0
-  set flops 0
-  set last_tree {}
-  set end {}
-  set problem {}
-  while {$end eq {} && $problem eq {}} {
-    set sinks [chain_sinks $net]
-    if {[llength $sinks] != 1} {
-      set problem "[llength $sinks] chain sinks after $flops flops"
-      break
-    }
-    set element [lindex $sinks 0]
-    if {[string match scan_out* $element]} {
-      set end $element
-      break
-    }
-    set master [[$element getMaster] getName]
-    if {[string match DLL* $master]} {
-      incr lockups
-      set output Q
-    } else {
-      incr flops
-      set tree [clock_root [[$element findITerm CLK] getNet] 0]
-      if {$last_tree ne {} && $tree ne $last_tree} {
-        incr changes
-      }
-      if {$tree ne $last_tree} {
-        lappend trees $tree
-      }
-      set last_tree $tree
-      set output QN
-    }
-    set net [[$element findITerm $output] getNet]
-    if {$net eq "NULL"} {
-      set problem "open chain after $flops flops"
-    }
-  }
-  set ordered [expr {[lsort -command {apply {{a b} {
-    expr {[lsearch $::tree_order $a] - [lsearch $::tree_order $b]}
-  }}} $trees] eq $trees}]
-  check "scan.chain$chain" [expr {$problem eq {} && $end eq "scan_out\[$chain\]" && $lockups == $changes && $ordered}] \
-    "$flops flops, trees [join $trees ,], $lockups lockups for $changes changes, ends at [expr {$end eq {} ? $problem : $end}]"
-  incr chained $flops
-  lappend lengths $flops
-}
-check "scan.coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
-if {[llength $lengths] > 0} {
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest  [tcl::mathfunc::max {*}$lengths]
-  check "scan.balance" [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest"
-}
+source [file join [file dirname [info script]] check_chains.tcl]
 
 # =============================================================================
 # Verdict

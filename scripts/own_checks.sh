@@ -133,12 +133,14 @@ for corner in SS TT FF; do
     fi
 done
 
-# Hold buffers swapped to BUFx24 exceed the budget and must fail
+# Hold cells grown to 15% of the cell area must fail on the budget, whatever
+# the hold area of the database
 if ! missing hold_breakdown_bad "$database" "$(spef_of SS)"; then
     GOOD_DB=$database BAD_DB=$OUT/bad_hold.odb \
-        openroad -exit -no_init -threads $THREADS tests/cases/hold_breakdown_bad_upsize.tcl > "$OUT/hold_breakdown_bad_make.log" 2>&1 &&
+        openroad -exit -no_init -threads $THREADS tests/cases/hold_breakdown_bad_area.tcl > "$OUT/hold_breakdown_bad_make.log" 2>&1 &&
       ! HOLD_DB=$OUT/bad_hold.odb HOLD_CORNER=SS HOLD_SPEF=$(spef_of SS) HOLD_OUT=$OUT/hold_breakdown_bad \
-        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/hold_breakdown.tcl > "$OUT/hold_breakdown_bad.log" 2>&1
+        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/hold_breakdown.tcl > "$OUT/hold_breakdown_bad.log" 2>&1 &&
+      grep -q "of the standard-cell area, over 10%" "$OUT/hold_breakdown_bad.log"
     record hold_breakdown_bad $?
 fi
 
@@ -172,6 +174,46 @@ if ! missing reset_ports "$database" "$(spef_of SS)"; then
     ! RESET_DB=$database RESET_SPEF=$(spef_of SS) RESET_BOUND_PS=100 \
         timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/reset_ports.tcl > "$OUT/reset_ports_bad.log" 2>&1
     record reset_ports_bad $?
+fi
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# The tree step ran in the flow build, which is this build without its _eco
+# suffix. A flow build without the suffix holds both databases itself.
+tree_build=${FLOW_BUILD%_eco}
+tree_results=$tree_build/results
+if ! missing chains_cts "$tree_results/4_cts.odb" "$tree_results/scan_chains.txt"; then
+    CHAIN_DB=$tree_results/4_cts.odb CHAIN_FILE=$tree_results/scan_chains.txt \
+        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/check_chains.tcl > "$OUT/chains_cts.log" 2>&1
+    record chains_cts $?
+fi
+
+if ! missing chains_final "$database" "$RESULTS/scan_chains.txt"; then
+    CHAIN_DB=$database CHAIN_FILE=$RESULTS/scan_chains.txt \
+        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/check_chains.tcl > "$OUT/chains_final.log" 2>&1
+    record chains_final $?
+fi
+
+# Chain 0 without its first lockup latch, and chain 0 with a rec flop moved
+# behind a core flop, must each fail chain 0
+if ! missing chains_bad_lockup "$database" "$RESULTS/scan_chains.txt"; then
+    GOOD_DB=$database BAD_DB=$OUT/bad_lockup.odb \
+        openroad -exit -no_init -threads $THREADS tests/cases/chains_bad_lockup.tcl > "$OUT/chains_bad_lockup_make.log" 2>&1 &&
+      ! CHAIN_DB=$OUT/bad_lockup.odb CHAIN_FILE=$RESULTS/scan_chains.txt \
+        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/check_chains.tcl > "$OUT/chains_bad_lockup.log" 2>&1 &&
+      grep -q "^FAIL  scan.chain0:" "$OUT/chains_bad_lockup.log"
+    record chains_bad_lockup $?
+fi
+
+if ! missing chains_bad_order "$database" "$RESULTS/scan_chains.txt"; then
+    GOOD_DB=$database BAD_DB=$OUT/bad_order.odb CHAIN_FILE=$RESULTS/scan_chains.txt \
+        openroad -exit -no_init -threads $THREADS tests/cases/chains_bad_order.tcl > "$OUT/chains_bad_order_make.log" 2>&1 &&
+      ! CHAIN_DB=$OUT/bad_order.odb CHAIN_FILE=$RESULTS/scan_chains.txt \
+        timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS scripts/check_chains.tcl > "$OUT/chains_bad_order.log" 2>&1 &&
+      grep -q "^FAIL  scan.order.chain0:" "$OUT/chains_bad_order.log"
+    record chains_bad_order $?
 fi
 
 # =============================================================================
