@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] eco_hold.tcl]
 
 set block [ord::get_db_block]
 set corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : {}}]
@@ -54,28 +55,65 @@ proc net_pins {} {
   return $pins
 }
 
+# Extraction runs in a separate process on a copy of the database, because
+# extraction in this session rewrites every wire and the next detailed
+# routing then finds kept nets open.
+proc extract_copy {stem} {
+  set odb $::env(OBJECTS_DIR)/$stem.odb
+  set script $::env(OBJECTS_DIR)/$stem.tcl
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  file mkdir $::env(OBJECTS_DIR)
+  orfs_write_db $odb
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $spef"
+  close $handle
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: no $spef written"
+  }
+  return $spef
+}
+
+proc setup_short {target} {
+  set short {}
+  foreach name [sta::scenes] {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] max]]
+    if {$setup < $target} {
+      lappend short [format "%s %.2f ps" $name $setup]
+    }
+  }
+  return $short
+}
+
 # Timing as routed
 # Extraction rewrites every wire, and the detailed router then finds kept
 # nets open. The final report's SPEF of the input database is read instead.
 read_parasitics $::env(RESULTS_DIR)/6_0_eco_input.spef
 report_slacks before
+report_hold_cells before
 
 # Design as routed
 remove_fillers
-set pins_before [net_pins]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 
 # Decisions on extracted timing
 # Repair on global route estimates was 45 to 80 ps pessimistic on setup
-# against extraction, so every change is chosen here, with the routed
-# SPEF still annotated.
+# against extraction, so every change is chosen with the routed SPEF
+# annotated. The hold target keeps 6 ps for sign-off and 1 ps for the gap
+# between this flow's extraction and the sign-off extraction.
 set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_TARGET] ? $::env(ECO_SETUP_TARGET) : 5}]
-set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 5}]
+set hold_target  [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 7}]
 set max_paths    [expr {[env_var_exists_and_non_empty ECO_MAX_PATHS] ? $::env(ECO_MAX_PATHS) : 500}]
+set max_rounds   [expr {[env_var_exists_and_non_empty ECO_MAX_ROUNDS] ? $::env(ECO_MAX_ROUNDS) : 3}]
 set db [ord::get_db]
+
+# A removal is modelled as the loss of the buffer's own delay. The driver
+# then sees the load's wire and pin as well, which mostly slows the path,
+# so no guard is added unless ECO_REMOVE_GUARD gives one.
+set remove_guard [expr {[env_var_exists_and_non_empty ECO_REMOVE_GUARD] ? $::env(ECO_REMOVE_GUARD) : 0}]
 
 # Setup paths to SLVT
 # Only combinational cells between the start and end points are swapped,
@@ -159,162 +197,20 @@ if {[llength $fast_delays] > 0} {
   puts "eco: no $buffer_cell in the design, delay assumed 12 ps fast, 30 ps slow"
 }
 
-# Hold endpoints and chain lengths
-set hold_slacks {}
-set hold_pins {}
-foreach end [find_timing_paths -path_delay min -slack_max $hold_target \
-               -group_path_count $max_paths -endpoint_path_count 1] {
-  set pin [$end pin]
-  set name [get_full_name $pin]
-  set slack [sta::time_sta_ui [$end slack]]
-  if {[get_property $pin is_port]} {
-    puts "eco: hold skip $name, port"
-  } elseif {[sta::is_clock $pin]} {
-    puts "eco: hold skip $name, clock pin"
-  } elseif {![dict exists $hold_slacks $name] || $slack < [dict get $hold_slacks $name]} {
-    dict set hold_slacks $name $slack
-    dict set hold_pins $name $pin
+# New hold buffers are numbered on from those of an earlier ECO
+set index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_hold_(\d+)$} [$inst getName] -> number] && $number >= $index} {
+    set index [expr {$number + 1}]
   }
-}
-set hold_plan {}
-dict for {name slack} $hold_slacks {
-  set count [expr {int(ceil(($hold_target - $slack) / $fast_delay))}]
-  set setup_ends [find_timing_paths -to [dict get $hold_pins $name] -path_delay max -scenes slow]
-  set setup [expr {[llength $setup_ends] > 0
-    ? [sta::time_sta_ui [[lindex $setup_ends 0] slack]] : 1e30}]
-  set room [expr {int(floor(($setup - $setup_target) / $slow_delay))}]
-  if {$room < 1} {
-    puts [format "eco: hold skip %s, hold %.2f ps, setup %.2f ps leaves no room" $name $slack $setup]
-    continue
-  }
-  if {$room < $count} {
-    puts [format "eco: hold %s, %d of %d buffers, setup %.2f ps" $name $room $count $setup]
-    set count $room
-  }
-  dict set hold_plan $name $count
-}
-puts "eco: [dict size $hold_plan] hold endpoints, [tcl::mathop::+ 0 {*}[dict values $hold_plan]] buffers planned"
-
-# Routing set aside
-# On a routed design the resizer builds its buffer trees from the stored
-# guides, which fail (RSZ-0074), and it mixes extracted and estimated
-# parasitics, which made every changed net look worse. Wires and guides
-# are therefore set aside, and edits work on global routes made afresh,
-# as in the flow's own global route stage.
-set wires {}
-set guides {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  dict set wires $name $wire
-  dict set guides $name {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    dict lappend guides $name [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
-      [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $wire detach
 }
 
+# Route stage arguments
 set access_args ""
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-report_slacks global
 
-# Resizer repair, off by default
-# The resizer keeps its own incremental global routing, so the router's
-# incremental session opens only after it, as in the global route stage.
-if {[env_var_equals ECO_REPAIR_TIMING 1]} {
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-  report_slacks repaired
-}
-global_route -start_incremental
-
-# Hold buffers
-# Each insertion goes between the last buffer and the pin, so the chain
-# grows towards the endpoint. Insertion snaps the buffer with the detailed
-# placer's grid, which check_placement builds (without it, SIGFPE).
-check_placement
-set index 0
-dict for {name count} $hold_plan {
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $buffer_cell -load_pins [dict get $hold_pins $name] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
-  }
-}
-puts "eco: $index hold buffers inserted"
-
-# Legalization
-# Cells that the edits left alone, Vt swaps included, are locked, so only
-# new and resized cells move, and the wiring of every other net stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [vt_free [dict get $masters_before $name]] eq [vt_free [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Where the locked rows leave no room (DPL-0036), every cell is freed and
-# legalization runs again, so neighbors move and their nets are rerouted.
-if {[catch {detailed_placement} message]} {
-  puts "eco: $message, legalizing again with every cell free"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_incremental.rpt
-
-# Routing restored
-# A net gets its wire and guides back only if its pins, their cells and
-# places are as routed. The other wires are destroyed, and those nets are
-# routed again on their new guides.
-set pins_after [net_pins]
-set kept 0
-dict for {name wire} $wires {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $wire attach $net
-  }
-  if {$net eq "NULL" || [dict get $pins_after $name] ne [dict get $pins_before $name]} {
-    odb::dbWire_destroy $wire
-    continue
-  }
-  $net clearGuides
-  foreach guide [dict get $guides $name] {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
-    set restored [odb::dbGuide_create $net $layer $via_layer \
-      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $term
-  }
-  incr kept
-}
-puts "eco: [expr {[dict size $wires] - $kept}] of [dict size $wires] nets to route again"
-
-# Detailed routing, with the route stage's arguments
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -328,24 +224,199 @@ set route_args [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]
   ? $::env(DETAILED_ROUTE_ARGS) : [concat $route_args -verbose 1]}]
 set route_args [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt $route_args]
 
-detailed_route {*}$route_args
+# =============================================================================
+# Hold rounds
+# =============================================================================
 
-# Antennas of rerouted nets
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
-    && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  set iteration 0
-  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr iteration
+# Each round edits, routes, extracts and times the design again, since one
+# round fixes at most ECO_MAX_PATHS endpoints and its removals are chosen
+# on a linear model. Removals are chosen in the first round only, so later
+# rounds only add buffers.
+set spef $::env(RESULTS_DIR)/6_0_eco_input.spef
+set removed_total 0
+set inserted_total 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set label round$round
+
+  # Removal choice
+  set removals {}
+  if {$round == 1} {
+    set removals [hold_removals [expr {$hold_target + $remove_guard}]]
   }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
+
+  # Hold plan
+  set plan [hold_plan [hold_ends $hold_target $max_paths] $hold_target $setup_target \
+    $fast_delay $slow_delay]
+  set planned 0
+  dict for {name entry} $plan {
+    incr planned [lindex $entry 1]
+  }
+  puts "eco: $label, [llength $removals] hold buffers to remove, [dict size $plan] hold endpoints, $planned buffers planned"
+  if {[llength $removals] == 0 && $planned == 0} {
+    break
+  }
+
+  # Design before the edits
+  set pins_before [net_pins]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Routing set aside
+  # On a routed design the resizer builds its buffer trees from the stored
+  # guides, which fail (RSZ-0074), and it mixes extracted and estimated
+  # parasitics, which made every changed net look worse. Wires and guides
+  # are therefore set aside, and edits work on global routes made afresh,
+  # as in the flow's own global route stage.
+  set wires {}
+  set guides {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    dict set wires $name $wire
+    dict set guides $name {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict lappend guides $name [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $wire detach
+  }
+
+  # Hold buffers removed
+  set removed 0
+  if {[llength $removals] > 0} {
+    set removed [remove_hold_buffers $removals]
+  }
+  incr removed_total $removed
+
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  report_slacks "$label global"
+
+  # Resizer repair, off by default
+  # The resizer keeps its own incremental global routing, so the router's
+  # incremental session opens only after it, as in the global route stage.
+  if {[env_var_equals ECO_REPAIR_TIMING 1]} {
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+    report_slacks "$label repaired"
+  }
+  global_route -start_incremental
+
+  # Hold buffers inserted
+  # Each insertion goes between the last buffer and the pin, so the chain
+  # grows towards the endpoint. Insertion snaps the buffer with the detailed
+  # placer's grid, which check_placement builds (without it, SIGFPE).
+  check_placement
+  set inserted 0
+  dict for {name entry} $plan {
+    lassign $entry pin count
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      incr index
+      incr inserted
+    }
+  }
+  incr inserted_total $inserted
+
+  # Legalization
+  # Cells that the edits left alone, Vt swaps included, are locked, so only
+  # new and resized cells move, and the wiring of every other net stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [vt_free [dict get $masters_before $name]] eq [vt_free [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  # Where the locked rows leave no room (DPL-0036), every cell is freed and
+  # legalization runs again, so neighbors move and their nets are rerouted.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: $message, legalizing again with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${label}_incremental.rpt
+
+  # Routing restored
+  # A net gets its wire and guides back only if its pins, their cells and
+  # places are as routed. The other wires are destroyed, and those nets are
+  # routed again on their new guides.
+  set pins_after [net_pins]
+  set kept 0
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $wire attach $net
+    }
+    if {$net eq "NULL" || [dict get $pins_after $name] ne [dict get $pins_before $name]} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    $net clearGuides
+    foreach guide [dict get $guides $name] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+    incr kept
+  }
+  puts "eco: $label, [expr {[dict size $wires] - $kept}] of [dict size $wires] nets to route again"
+
+  # Detailed routing
+  detailed_route {*}$route_args
+
+  # Antennas of rerouted nets
+  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+      && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set iteration 0
+    while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      detailed_route {*}$route_args
+      incr iteration
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+
+  # Timing as rerouted
+  set spef [extract_copy 6_eco_$label]
+  read_parasitics $spef
+  report_slacks $label
+  report_hold_cells $label
+  puts "eco: $label, $removed hold buffers removed, $inserted inserted"
 }
 
-# Fill
+# =============================================================================
+# Fill and results
+# =============================================================================
+
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
   check_placement
@@ -358,11 +429,19 @@ global_connect
 # The final report and GDS steps start from 6_1_fill
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $spef $::env(RESULTS_DIR)/6_eco.spef
 
-# Timing as rerouted
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_parasitics $::env(RESULTS_DIR)/6_eco.spef
 report_slacks after
+report_hold_cells after
+puts "eco: $removed_total hold buffers removed, $inserted_total inserted"
 report_design_area
+
+# Targets after the last round
+set short_ends [hold_ends $hold_target $max_paths]
+dict for {name entry} $short_ends {
+  puts [format "eco: hold %s %.2f ps, under %.2f ps" $name [lindex $entry 1] $hold_target]
+}
+set short_setup [setup_short $setup_target]
+if {[dict size $short_ends] > 0 || [llength $short_setup] > 0} {
+  error "eco: after [expr {min($round, $max_rounds)}] rounds, [dict size $short_ends] hold endpoints under $hold_target ps, setup under $setup_target ps at {$short_setup}"
+}
