@@ -12,7 +12,9 @@ Kendang-EMT design review
 The plan was reviewed twice against the requirements, by working concrete
 cases through it. The table below keeps every case that held, its severity,
 the fix now in the specification and the test or run that covers it. Bench
-runs are named by their ``+test`` argument.
+runs are named by their ``+test`` argument. Rows T1 to T5 come from a review
+of the flow scripts and the project's own checks after run F3, and their
+fixes are in those scripts.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -152,3 +154,56 @@ runs are named by their ``+test`` argument.
      - ``back_to_back``: the same record after different predecessors
        gives the same results, and the settle length suppresses early
        hits.
+   * - T1
+     - The bad input of the hold budget swaps the ``hold*`` buffers to
+       BUFx24, which adds five times their area to both the hold cells and
+       the cell area. It exceeds 10% only while the routed hold area is
+       above about 120 um2, so on a database with less hold area a broken
+       budget check would still pass its bad input.
+     - Minor
+     - The bad input also swaps the ECO's ``eco_hold_*`` buffers and adds
+       BUFx24 buffers (``hold_bad_<n>``) until hold cells take 15% of the
+       cell area, whatever the starting hold area.
+     - ``hold_breakdown_bad`` of the own checks, which must fail on the
+       budget. Run F4.
+   * - T2
+     - ``remove_buffers`` given an empty or unmatched list removes every
+       buffer of the design, the clock tree buffers included.
+     - Serious
+     - Buffers are removed only from a checked, non-empty list of named
+       instances.
+     - The instance check of the timing ECO (``flow/eco.tcl``), which
+       stops the ECO when instances other than the listed ones disappear.
+       Run F4.
+   * - T3
+     - The tree step repairs hold on estimated wires, and global routing
+       repairs again on its own estimates. The second repair hides how far
+       the first estimate was from the extracted slack, so the 15 ps margin
+       of the tree step is never verified.
+     - Minor
+     - The placement estimate is compared with the extracted slack by
+       endpoint, corner and cause on one routed netlist, and the repair
+       margin is set from it: 11 ps, the ECO's 7 ps target plus the 95th
+       percentile of the scan inputs' error (run record H1).
+     - ``scripts/hold_estimate_error.tcl`` at FF and TT on run F3's
+       routed database (record H1).
+   * - T4
+     - The ECO repairs hold to 5 ps, while flat timing at the top can read
+       hold inside the block 4 to 6 ps worse than the block alone. A block
+       path at +5 ps can then fail at the top.
+     - Serious
+     - The ECO repairs hold to 7 ps, and the block must sign off with at
+       least +6.0 ps of hold in every mode and corner.
+     - The ECO's hold target of 7 ps and sign-off hold of at least
+       +6.0 ps at SS, TT and FF. Run F4.
+   * - T5
+     - The scan chains are traced only on the placed database. The tree
+       step, the hold repairs and the ECO edit the scan paths afterwards,
+       and the chain file read by the scan shift simulation is never
+       compared with the shipped netlist.
+     - Serious
+     - The chains are traced again on the tree step's database and on the
+       final database, and each traced order must equal the chain file
+       element by element, lockup latches included.
+     - ``chains_cts`` and ``chains_final`` of the own checks, with the bad
+       inputs ``chains_bad_lockup`` and ``chains_bad_order``. Run F4.

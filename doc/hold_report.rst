@@ -9,18 +9,32 @@ Kendang-EMT hold report
 1 Block
 =======
 
-This report gives the hold figures of ``kendang_emt`` as handed over, run
-F3 (commit ``384eef3``, ``make signoff`` from an empty build folder).
-Every figure is measured on the routed database with extracted parasitics,
-at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 10% on the typical-only
-macro views. The top must leave 4 to 6 ps of its own hold margin at the
-block's ports, since flat timing across a hierarchy reads hold inside a block
-a few picoseconds worse than the block alone.
+This report gives the hold figures of ``kendang_emt``. The delivered
+database is release 1.0 (run F3, commit ``384eef3``). Run F4 (commit
+``878f4bd``, ``make signoff`` from an empty build folder) recovers most of
+the hold buffer area for release 1.1, but did not pass sign-off: a chain
+reordering fault changed one register's logic, and two slew limits were
+missed (``signoff/pending``). Sections 1 and 2 give F4's figures beside
+F3's; sections 3 to 6 are those of the delivered release, run F3. Every
+figure is measured on the routed database with extracted parasitics, at SS
+(0.63 V, 100 C), TT and FF, with 5% OCV and 10% on the typical-only macro
+views.
 
-Hold is repaired in three places. The tree step repairs hold at SS, TT and
-FF together, after setup, with a 15 ps margin on estimated wires. Global
-routing repairs again on its own estimates. The timing ECO then reads the
-routed SPEF and puts one BUFx2 before each endpoint still under 5 ps.
+Flat timing at a top can read hold inside a block 4 to 6 ps worse than the
+block alone (the sign-off command's closing notes, section asap7). The block
+keeps that margin itself: the timing ECO repairs hold to 7 ps on the routed
+SPEF, and sign-off must read at least +6.0 ps in both modes at every corner.
+
+Hold is repaired in three places. Once the clock tree is built, the scan
+chains are ordered again by the tree's arrivals (section 5), and the tree
+step repairs hold at SS, TT and FF together, after setup, with an 11 ps
+margin on estimated wires. Global routing repairs again on its own
+estimates with the same margin. The margin is the ECO's 7 ps plus the 95th
+percentile of the estimate's error at the scan inputs, measured on run F3
+(run record H1). The timing ECO then reads the routed SPEF, removes the hold
+buffers whose removal keeps every endpoint at or above 7 ps at every corner,
+puts one BUFx2 before each endpoint under 7 ps, and routes, extracts and
+times the design again until no endpoint is under 7 ps.
 
 2 Hold buffers
 ==============
@@ -33,43 +47,71 @@ register clocked by another tree than a register in its fan-in
 corner where the worst hold slack through it, in either mode, less its own
 delay is negative. The budget is 10% of the standard-cell area.
 
-.. table:: Hold buffer area by cause, run F3 (um2)
+.. table:: Hold buffer area by cause, run F4 (um2)
 
    =======================  =======  =====  ============  ============  ============
    Cause                    Buffers  Area   Needed at SS  Needed at TT  Needed at FF
    =======================  =======  =====  ============  ============  ============
-   Cross-domain             169      12.3   0.0           0.0           0.0
-   Macro pin                657      47.9   0.0           0.0           8.9
-   Scan shift               3,030    220.9  0.0           0.1           2.5
-   Other                    606      44.2   0.0           0.0           0.2
-   Total                    4,462    325.3  0.0           0.1           11.6
-   Budget (10% of 6,627.7)  --       662.8  --            --            --
+   Cross-domain             154      11.2   0.0           0.0           3.1
+   Macro pin                807      58.8   0.0           0.0           32.2
+   Scan shift               43       3.1    0.0           0.1           0.8
+   Other                    331      24.1   0.0           0.1           7.4
+   Total                    1,335    97.3   0.0           0.2           43.6
+   Budget (10% of 6,403.2)  --       640.3  --            --            --
    =======================  =======  =====  ============  ============  ============
 
-The same cells are counted at every corner, so the area does not change
-with the corner, and only the needed share does. The script also lists the
-area inside "other" by the register that each buffer feeds first, and the
-table below groups those registers by name (FF table of the same run).
+Of these, 67 buffers (4.9 um2) come from the timing ECO. The same cells are
+counted at every corner, so the area does not change with the corner, and
+only the needed share does. Release 1.0 carried 4,462 buffers of 325.3 um2
+(4.91% of 6,627.7 um2), as the table below compares.
 
-.. table:: Other, by unit, run F3
+.. table:: Hold buffer area by cause, run F3 against run F4 (um2)
+
+   ============  ====================  ====================
+   Cause         F3, buffers and area  F4, buffers and area
+   ============  ====================  ====================
+   Cross-domain  169, 12.3             154, 11.2
+   Macro pin     657, 47.9             807, 58.8
+   Scan shift    3,030, 220.9          43, 3.1
+   Other         606, 44.2             331, 24.1
+   Total         4,462, 325.3          1,335, 97.3
+   ============  ====================  ====================
+
+The scan links lost almost all of their buffers. In F3 the chains ran by
+location across leaves of the tree, and a link whose capture flop sat on a
+later leaf than its launch flop needed up to eight buffers. With the chains
+ordered by the tree's arrivals (section 5) and the 11 ps margin, a link
+between two flops of one leaf has 12.7 ps or more at FF on its own (run
+record H1). The macro pins' count rose from 657 to 807 buffers, and 52 of
+the ECO's 67 buffers went there, where the wire estimate errs most (16 ps at
+the 95th percentile, record H1). A buffer takes the first cause that its
+fan-out meets, scan shift before macro pin, so in F3 a buffer that fed both
+a scan input and a macro pin counted as scan shift. How much of the rise
+comes from that, and how much from the new chain order, was not traced.
+
+The script also lists the area inside "other" by the register that each
+buffer feeds first, and the table below groups those registers by name (FF
+table of the same run).
+
+.. table:: Other, by unit, run F4
 
    ============================================================================  =======  ==========
    Registers fed first                                                           Buffers  Area (um2)
    ============================================================================  =======  ==========
-   Record link inputs (``record_port.write_data``)                               314      22.9
-   Index and phase pipelines (``*.index*``, ``*.phase*``)                        125      9.1
-   Sample delay lines (``dfe.samples_c6_q``, ``cdr.samples_c4_q`` and the like)  75       5.5
-   Mask lane rows and columns (``lanes[*].mask_lane``)                           41       3.0
-   Synchronizer second stages                                                    22       1.6
-   Configuration registers (``cfg_dfe_taps``, ``cfg_start_phase``)               2        0.1
-   Record ends, aborts, reset control and host port                              27       2.0
+   Record link inputs (``record_port.write_data``)                               178      13.0
+   Index and phase pipelines (``*.index*``, ``*.phase*``)                        93       6.8
+   Mask lane rows and columns (``lanes[*].mask_lane``)                           24       1.7
+   Sample delay lines (``dfe.samples_c6_q``, ``cdr.samples_c4_q`` and the like)  17       1.2
+   Configuration registers (``cfg_dfe_taps``, ``cfg_start_phase`` and others)    5        0.4
+   Synchronizer stages (``rec_reset_sync``)                                      2        0.1
+   Fold columns, record ends, aborts and host port                               12       0.9
    ============================================================================  =======  ==========
 
 The record port's share pads the ``rec_in_*`` inputs, whose minimum input
 delay is 0 against the mean clock arrival at the port registers. The sample
 delay lines and index pipelines carry samples and their indices from stage
 to stage of the FFE, CDR and DFE, register to register with little logic
-between them. The configuration registers need two buffers in all.
+between them.
 
 3 Worst hold paths
 ==================
@@ -91,8 +133,21 @@ at SS and TT a scan link between two core flops, into the scan input of
    FF               +5.6 ps    +5.6 ps    ``log_writer.banks[0]`` ``wd_in[40]``, from ``write_data[40]``
    ===============  =========  =========  ==============================================================
 
-The worst path at FF, in both modes, is shown below (ns, from the sign-off
-report; the clock tree is left out).
+In run F4 the sign-off command read the worst hold slack below. Every
+corner keeps at least +6.0 ps in both modes (``runs/f4_worst_paths.txt``).
+
+.. table:: Worst hold slack, run F4
+
+   ======  ========  ========  ===========================================================================
+   Corner  func      shift     Worst endpoint
+   ======  ========  ========  ===========================================================================
+   SS      +28.5 ps  +28.6 ps  func ``record_port.write_data[82]`` from ``rec_in_data[82]``; shift a mask lane column register
+   TT      +14.5 ps  +15.4 ps  func ``record_port.write_data[135]`` from its port; shift ``cdr.index_c4_q[10]``
+   FF      +7.0 ps   +7.0 ps   ``lanes[3].mask_lane.row_q[7]`` from ``fold.fold_levels[46]``, both modes
+   ======  ========  ========  ===========================================================================
+
+The worst path of run F3 at FF, in both modes, is shown below (ns, from
+the sign-off report; the clock tree is left out).
 
 ::
 

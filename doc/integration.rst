@@ -171,9 +171,19 @@ and FF (derated by 10% instead of 5%), are therefore estimates.
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, each
 passing rec, core and host flops in that order with a lockup latch at each
-change of tree. In run F3 chain 0 holds 624 flops and the others 623, of
-which 24 or 25 are rec flops, 589 or 590 core flops and 9 host flops, with
-two lockup latches in each chain.
+change of tree. Chain 0 holds 624 flops and the others 623, of which 24 or
+25 are rec flops, 589 or 590 core flops and 9 host flops, with two lockup
+latches in each chain.
+
+The chains are stitched by location after placement and ordered again once
+the clock tree is built. Within each tree's share, the flops on one leaf
+net follow each other, and the leaves follow from later to earlier
+``scan_clk`` arrival, so a link seldom captures later than it launches. The
+order therefore changes whenever the tree does. The chain file of the
+delivered database is the one to use (``scan_chains.txt`` in the ECO's
+results); the order at placement is kept beside it as
+``scan_chains_placed.txt``. Release 1.0's database (run F3) predates the
+reordering and carries the chains in their placement order.
 
 Four copies can keep 32 chains of their own, or the top can join chain *i*
 of one copy to chain *i* of the next, for 8 chains of about 2,500 flops. A

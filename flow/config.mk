@@ -133,6 +133,7 @@ export SKIP_REPORT_METRICS = 1
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # =============================================================================
 # Final

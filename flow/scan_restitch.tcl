@@ -77,32 +77,95 @@ proc restitch_wire {chains} {
 
 # Chain ends: the net into the first element, and the buffer input that the
 # last element drives, found from scan_out back through the port buffer and
-# any wire buffers that placement put in
+# any wire buffers that placement put in. The walk stops at a net with loads
+# besides the scan output path: there placement shared the last flop's
+# buffer with its own loads, which must stay on that flop.
+proc restitch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc restitch_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 foreach chain $chain_list {
   set first [lindex $elements($chain) 0 0]
   set in_net($chain) [[$first findITerm SI] getNet]
   set out_pin($chain) ""
   set port [$restitch_block findBTerm "scan_out\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+  while {$net ne "NULL" && [restitch_loads $net] <= 1} {
+    set driver [restitch_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set out_pin($chain) [$driver findITerm A]
     set net [$out_pin($chain) getNet]
   }
+
+  # The pin must lie behind the last element, through buffers only
   set last [lindex $elements($chain) end 0]
-  if {$in_net($chain) eq "NULL" || $out_pin($chain) eq ""
-      || [$out_pin($chain) getNet] ne [[$last findITerm QN] getNet]} {
+  set source ""
+  if {$out_pin($chain) ne ""} {
+    set net [$out_pin($chain) getNet]
+    set source [restitch_driver $net]
+    while {$source ne "" && [string match BUF* [[$source getMaster] getName]]} {
+      set source [restitch_driver [[$source findITerm A] getNet]]
+    }
+  }
+  if {$in_net($chain) eq "NULL" || $source ne $last} {
     utl::error FLW 914 "chain $chain: no scan_in net, or scan_out not reached from [$last getName]"
   }
 }
+
+# Every input pin off the scan path, with the cell that drives it seen
+# through buffers. Stitching may change only scan inputs, lockup latches and
+# the buffers of the scan output path, so the same map after stitching shows
+# the function untouched.
+proc restitch_source {net} {
+  set driver [restitch_driver $net]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [restitch_driver $net]
+  }
+  if {$driver eq ""} {
+    return "net [$net getName]"
+  }
+  return [$driver getName]
+}
+
+proc restitch_connections {} {
+  set map {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        continue
+      }
+      dict set map "[$inst getName] $pin" [restitch_source [$iterm getNet]]
+    }
+  }
+  return $map
+}
+set connections_before [restitch_connections]
 
 # -----------------------------------------------------------------------------
 # scan_clk arrival at every chained flop
@@ -350,6 +413,18 @@ dict for {net_name -} $old_si_nets {
     incr removed
     set net $input_net
   }
+}
+
+# Function unchanged
+set changed 0
+dict for {key from} [restitch_connections] {
+  if {![dict exists $connections_before $key] || [dict get $connections_before $key] ne $from} {
+    puts "scan_restitch: $key now driven by $from"
+    incr changed
+  }
+}
+if {$changed > 0} {
+  utl::error FLW 919 "stitching changed $changed input pins off the scan path"
 }
 
 set handle [open $restitch_file w]

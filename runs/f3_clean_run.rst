@@ -183,5 +183,6 @@ Not checked
 The views were read back into OpenSTA alone, not into a chip-level run. IR
 drop and power rest on the macros' typical-only views and the assumed macro
 power. Setup at SS and hold at FF leave +7.15 ps and +5.60 ps, which is
-thinner at FF than the 4 to 6 ps that flat timing at the top has been seen
-to take from a block's hold.
+thinner at FF than the 4 to 6 ps that flat timing at a top can take from a
+block's hold (the sign-off command's closing notes, section asap7). No run
+of this project has timed the block flat inside a top.

@@ -151,3 +151,30 @@ something is kept beside this table.
      - 0 (router, deck)
      - 6,628
      - ``f3_clean_run.rst``
+   * - H1
+     - Reports on F3's databases: estimate error, scan links, removable buffers
+     - --
+     - --
+     - 2,593 of 4,462 buffers removable at 5 ps
+     - --
+     - --
+     - --
+     - ``h1_hold_causes.rst``
+   * - C6
+     - Tree step and global routing on F3's placement, chains reordered, margin 11 ps
+     - +15.1
+     - 0
+     - 1,724 buffers (tree step 1,613, global routing 111)
+     - 0
+     - --
+     - --
+     - ``c6_chain_order.rst``
+   * - F4
+     - ``make signoff`` from an empty build folder; SIGNOFF FAIL (equiv, gatesim, clock slew at TT, slew at FF)
+     - +14.50 (sign-off, SS)
+     - 0
+     - +7.00 ps at FF; 1,335 buffers, 1.52%
+     - 0
+     - 0 (router)
+     - 6,403
+     - ``f4_release_1_1.rst``

@@ -144,6 +144,14 @@ if ! missing hold_breakdown_bad "$database" "$(spef_of SS)"; then
     record hold_breakdown_bad $?
 fi
 
+# The ECO's removal must refuse an empty list and a list with a clock buffer,
+# and leave every instance in place
+if ! missing eco_bad_removal "$database"; then
+    ECO_DB=$database timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS tests/cases/eco_bad_removal.tcl > "$OUT/eco_bad_removal.log" 2>&1 &&
+      grep -q "^eco_bad_removal: both lists refused" "$OUT/eco_bad_removal.log"
+    record eco_bad_removal $?
+fi
+
 # =============================================================================
 # DFE loop
 # =============================================================================

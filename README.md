@@ -17,17 +17,27 @@ unit: the mask copies in four facing pairs along the north edge, the FIFO
 column on the west edge, the log banks in the south-east corner, and the
 FFE, CDR, DFE and fold logic in the south band from west to east.
 
-**Status: release 1.0, commit `384eef3`, signed off (SIGNOFF PASS) on run F3.**
-Run F3 is `make signoff` as one command, from a clean clone of commit
-`384eef3` with an empty build folder: the RTL of the freeze (`54735c4`),
-the frozen outline, 12 threads for every flow stage and the ECO. The whole
-sign-off passed in both modes at every corner, with the locked
-`die_area_um2` goal, and the own checks passed on the same database with
-their bad inputs failing (16 of 16). `signoff run --release` on the same
+**Status: release 1.0, commit `384eef3`, signed off (SIGNOFF PASS) on run F3,
+is the current release.** Run F3 is `make signoff` as one command, from a
+clean clone of commit `384eef3` with an empty build folder: the RTL of the
+freeze (`54735c4`), the frozen outline, 12 threads for every flow stage and
+the ECO. The whole sign-off passed in both modes at every corner, with the
+locked `die_area_um2` goal, and the own checks passed on the same database
+with their bad inputs failing (16 of 16). `signoff run --release` on the same
 database and commit then passed the release bars (SIGNOFF PASS, 29 checks),
 and a run with `--record` wrote `runs/signoff.csv`. The run's record is
-`runs/f3_clean_run.rst`; later commits add documents, run records and the
-report scripts of the hold report only.
+`runs/f3_clean_run.rst`. To rebuild release 1.0, `git checkout 384eef3`, then
+`make signoff`.
+
+**Release 1.1 (hold buffer area) is not declared.** Its first full run, F4
+(commit `878f4bd`, `runs/f4_release_1_1.rst`), cut the routed hold buffers
+from 325.3 to 97.3 um2 and kept hold at +7.0 ps or more at every corner, but
+its sign-off failed three checks, listed in `signoff/pending`: a functional
+difference at one register, caused by the chain reordering and fixed since
+in `flow/scan_restitch.tcl`; clock-pin slew at TT on one leaf routed on thin
+metal; and data slew at FF on one high-fanout net. The flow at the head of
+`main` has not been run through layout since that fix. Section "Release
+1.1" below gives the figures.
 
 ## Targets and results
 
@@ -64,6 +74,51 @@ figure below is from run F3 unless the row says otherwise.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 95% (19 of 20); both survivors proved equivalent at every port | sign-off, `tests/formal/mutant_equiv.sh` |
 | Hand-off views | read back | SDC of both modes at 3 corners equal to own constraints; models within 5.8 ps of the flat block (limit 10); abstract held to the GDS | `make views`, `views/summary.txt` |
 
+## Release 1.1
+
+Release 1.1 recovers hold buffer area for the cost-reduced respin, with the
+RTL of the freeze and every other target of release 1.0 kept. Three causes
+were measured on F3's databases first (`runs/h1_hold_causes.rst`): the chains
+were stitched by location before the tree existed, so 38% of the scan links
+joined two leaves and took 69% of the scan buffers; the tree step's 15 ps
+margin on estimated wires padded endpoints that extract well above 5 ps; and
+2,593 of the 4,462 buffers could go, path by path, with every endpoint kept
+at 5 ps or more. The flow now orders the chains again once the tree is built
+(`flow/scan_restitch.tcl`), repairs hold with an 11 ps margin (the ECO's 7 ps
+plus the 95th percentile of the estimate's error at the scan inputs), and
+its ECO removes the buffers that the extracted timing at every corner shows
+unneeded and repairs hold to 7 ps in rounds until no endpoint is under it.
+
+The table gives release 1.1's targets against run F4, the first and so far
+only full run of that flow.
+
+| Target | Specification | F3 (release 1.0) | F4 | Source |
+|---|---|---|---|---|
+| Hold buffer area, routed | at most 162.6 um2 (half of 1.0) | 325.3 um2 (4,462) | 97.3 um2 (1,335), met | `scripts/hold_breakdown.tcl` |
+| Hold, func and shift, SS / TT / FF | at least +6.0 ps | +31.5 / +16.6 / +5.6 ps | +28.5 / +14.5 / +7.0 ps, met | sign-off |
+| Setup, func, SS | at least +5.0 ps | +7.15 ps | +14.50 ps, met | sign-off |
+| Whole sign-off, both modes | SIGNOFF PASS | passed | failed: equiv, gate-level bench, clock-pin slew at TT, slew at FF | sign-off |
+| Own checks with their bad inputs | pass | 16 of 16 | see `runs/f4_release_1_1.rst` | `scripts/own_checks.sh` |
+
+F4's sign-off failures and their causes (`runs/f4_release_1_1.rst`, rows
+in `signoff/pending`):
+- The chain reordering moved a placement wire buffer that fed both the scan
+  output path and a gate of the host port, so `host_port.out_data[20]`
+  lost its logic. The equivalence check and three gate-level bench runs on
+  the final netlist caught it; the scan shift simulation and the chain
+  checks could not. The reordering now stops at such a buffer and compares
+  the driver of every input pin off the scan path before and after, and
+  stops the flow on any change.
+- Seven clock pins of one fold leaf read 74.4 ps of slew at TT (limit 60).
+  The leaf is placed as in F3, where it read 28.8 ps, but the router took
+  it on M2 and M3 instead of M6. Global routing now keeps clock nets on M5
+  and above, where the tree step estimates them.
+- 18 loads of one high-fanout placement buffer net read 0.3289 ns of slew at
+  FF (limit 0.32). The cause was not traced.
+
+These fixes are in the flow at the head of `main` but have not been run
+through layout.
+
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the review table, the
@@ -74,16 +129,30 @@ lockup latches), the clock trees within their limits at every corner,
 routing to GDS, the whole sign-off in both modes from one `make signoff`,
 the own checks, the hand-off views with their read-back checks
 (doc/integration.rst) and the hold report (doc/hold_report.rst), RTL freeze
-at commit `54735c4` with the outline frozen in the flow.
+at commit `54735c4` with the outline frozen in the flow, release 1.0. For
+release 1.1: the causes of the hold buffers measured on F3
+(`scripts/hold_estimate_error.tcl`, `scripts/scan_links.tcl`, the ECO's
+removal count), the chain reordering after the tree, the repair margin set
+from the measured error, the ECO's removal and hold rounds with its 7 ps
+target, the chain check on the tree step's and the final database with two
+bad inputs, a hold budget bad input that fails at any hold area, and a bad
+input for the ECO's removal list.
 
-Open: nothing in `signoff/pending`. The hand-off views have not been read
-into a chip-level run.
+Open: release 1.1's sign-off. `signoff/pending` lists F4's four failing
+checks (equiv, gatesim, clock-pin slew at TT, slew at FF) with their
+figures and causes; the fixes of the first two are in the flow, and the
+clock routing layers are set for the third, none of it yet run through
+layout. The slew at FF has no traced cause. The hand-off views have not been
+read into a chip-level run.
 
 Known weaknesses, noticed and left as they are:
-- Setup at SS leaves 7.2 ps and hold at FF 5.6 ps. Flat timing at a top has
-  been seen to read hold inside a block 4 to 6 ps worse than the block
-  alone, so the top must keep its own margin at the block. The ECO's hold
-  target is 5 ps.
+- In release 1.0, setup at SS leaves 7.2 ps and hold at FF 5.6 ps. Flat
+  timing at a top can read hold inside a block 4 to 6 ps worse than the
+  block alone (the sign-off command's closing notes, section asap7); no run
+  of this project has timed the block flat inside a top. Release 1.0's ECO
+  repaired hold to 5 ps, which covers only part of that range. The flow now
+  keeps the margin in the block itself: the ECO's hold target is 7 ps, and
+  run F4 signed off +7.0 ps at FF.
 - The two mutant survivors (`emt_log_writer` staged summary valid without
   reset, lane 4 `select_valid_q` stuck at 1) are equivalent at every port,
   proved in CI (`tests/formal/mutant_equiv.sh`). The first proof assumes a
@@ -124,14 +193,17 @@ a bad input that must fail.
 |---|---|
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | ORFS stages under `build/kendang_emt`, 12 threads |
-| `make eco` | Timing ECO on the routed database, into a build folder of its own (`flow/eco.tcl`) |
+| `make eco` | Timing ECO on the routed database, into a build folder of its own (`flow/eco.tcl`, `flow/eco_hold.tcl`): SLVT swaps on setup paths, removal of unneeded hold buffers, and hold rounds to 7 ps |
 | `make views` | Abstract, resolved SDC of each mode and corner, Liberty models with early twins, netlist, SPEF and GDS, each read back (`flow/views.mk`) |
 | `make signoff` | From a clean checkout to the final report and GDS, the ECO and its views, then `signoff run` and `scripts/own_checks.sh` on `build/kendang_emt_eco`; fails if either fails |
-| `make own-checks` | The own checks on `build/kendang_emt_eco`: clock trees, SLVT share, TT hold, hold-buffer breakdown by corner, DFE loop slack, reset to port, shift and reset simulations, and the bad inputs that six of them must fail |
+| `make own-checks` | The own checks on `build/kendang_emt_eco`: clock trees, SLVT share, TT hold, hold-buffer breakdown by corner, the ECO's removal guard, DFE loop slack, reset to port, scan chains on the tree step's and the final database, shift and reset simulations, and the bad inputs that seven of them must fail |
 | `make cases` | Regenerates the bench cases from the reference model |
 
 Reports for the hold report, run by hand on a routed database:
-`scripts/shift_trees.tcl` (scan_clk through each tree),
+`scripts/hold_estimate_error.tcl` (hold slack on placement estimates against
+the SPEF, by endpoint and cause), `scripts/scan_links.tcl` (clock arrivals
+and hold cells on every scan link), `scripts/shift_trees.tcl` (scan_clk
+through each tree),
 `scripts/wd_in_hold.tcl` (mask write data hold) and `scripts/path_excerpts.py`
 (worst paths from the sign-off reports). `scripts/ir_map.py` draws the IR
 drop map from the sign-off command's voltages.
