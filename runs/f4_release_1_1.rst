@@ -90,9 +90,13 @@ pins.
 Sign-off
 --------
 
-``signoff run`` and ``signoff run --release`` on the ECO's database each
-gave SIGNOFF FAIL. Timing met every corner in both modes, with more margin
-than F3 on setup and at FF, but four checks failed.
+``signoff run`` and ``signoff run --release`` (``--out`` of its own, 4
+jobs) on the ECO's database each gave SIGNOFF FAIL. Timing met every corner
+in both modes, with more margin than F3 on setup and at FF, but the
+equivalence checks to synthesis and to the RTL, the gate-level bench, the
+clock-pin slew at TT and the data slew at FF failed::
+
+   SIGNOFF FAIL kendang_emt (not signed off): 23 passed; failed: gatesim, equiv, rtl, clocks, electrical, record
 
 .. table:: Sign-off figures, run F3 against run F4
 
@@ -106,10 +110,18 @@ than F3 on setup and at FF, but four checks failed.
    Cell area                       6,627.7 um2             6,403.2 um2
    Clock-pin slew at TT            38.0 ps                 74.4 ps (fails, 60)
    Data slew at FF                 met                     0.3289 ns on 18 pins (fails, 0.32)
-   Equivalence                     passed                  1 register differs (fails)
+   Equivalence to synthesis, RTL   passed                  1 register differs (both fail)
    Gate-level bench, final         passed                  3 runs fail
-   Routing, LVS, IR drop, power    passed                  passed
+   IR drop, VDD / VSS              2.23% / 2.27%           2.22% / 2.27%
+   Power                           83.9 mW                 83.7 mW
+   Wire length                     286,687 um              290,110 um
+   Routing, LVS, DRC, mutants      passed                  passed
    ==============================  ======================  ======================
+
+The release run also failed its record bar: the cell area, 6,403.2 um2, is
+more than 133 um2 from the 6,627.7 um2 that ``runs/signoff.csv`` holds from
+F3. A release that changes the area needs a ``--record`` run of its own
+first, which was not made for F4, since F4 did not pass.
 
 The worst setup and hold paths of each mode and corner are in
 ``runs/f4_worst_paths.txt``.
@@ -161,6 +173,39 @@ and above (``flow/grt_pre.tcl``).
 The data slew at FF failed on 18 of the 115 loads of ``net8010``, driven by
 the placement buffer ``place8011`` (BUFx10): 0.3289 ns against 0.32. The net
 passed in F3. Its cause was not traced.
+
+Own checks
+----------
+
+The own checks passed on the same database, 20 of 20, each bad input failing
+as it must, among them the two chain checks on the tree step's and the final
+database and the hold budget's bad input, which grew the hold cells to 15%
+of the cell area from F4's 1.52%. The ECO's removal guard was run on the
+final database on its own (``tests/cases/eco_bad_removal.tcl``): it refused
+an empty list and a list with a clock buffer, and left all 138,097
+instances in place. It is part of the own checks since commit ``cae4b12``.
+
+.. table:: Own checks, run F3 against run F4 (ps where no unit is given)
+
+   ===================================  =====================  ===============================
+   Check                                F3                     F4
+   ===================================  =====================  ===============================
+   Core tree skew, SS / TT / FF         64.6 / 54.1 / 49.8     65.0 / 53.8 / 49.5
+   Core tree insertion, SS / TT / FF    316.4 / 246.1 / 208.8  315.9 / 244.9 / 207.6
+   rec tree at SS, skew and insertion   28.1, 171.2            28.7, 177.5
+   host tree at SS, skew and insertion  5.1, 91.3              3.9, 90.6
+   SLVT share                           9.99%                  10.49%
+   TT hold, func / shift                +16.62 / +16.62        +14.50 / +15.41
+   Hold buffers                         4.91%                  1.52%
+   DFE loop setup at SS                 +449.9                 +451.7
+   Raw reset to port, rec / host        300.9 / 218.0          299.5 / 217.1
+   Scan chains, tree step and final     not checked            passed, both bad inputs refused
+   Scan shift and reset simulations     passed                 passed
+   ===================================  =====================  ===============================
+
+The scan shift simulation reads the reordered chain
+file and passed, like the chain checks: neither looks at the logic off the
+scan path, which is where the fault lay.
 
 Not checked
 -----------

@@ -32,10 +32,12 @@ and a run with `--record` wrote `runs/signoff.csv`. The run's record is
 **Release 1.1 (hold buffer area) is not declared.** Its first full run, F4
 (commit `878f4bd`, `runs/f4_release_1_1.rst`), cut the routed hold buffers
 from 325.3 to 97.3 um2 and kept hold at +7.0 ps or more at every corner, but
-its sign-off failed three checks, listed in `signoff/pending`: a functional
+its sign-off failed, with the rows in `signoff/pending`: a functional
 difference at one register, caused by the chain reordering and fixed since
-in `flow/scan_restitch.tcl`; clock-pin slew at TT on one leaf routed on thin
-metal; and data slew at FF on one high-fanout net. The flow at the head of
+in `flow/scan_restitch.tcl` (equivalence and gate-level bench); clock-pin
+slew at TT on one leaf routed on thin metal; data slew at FF on one
+high-fanout net; and the release run's record bar, since the cell area moved
+from the figures recorded for release 1.0. The flow at the head of
 `main` has not been run through layout since that fix. Section "Release
 1.1" below gives the figures.
 
@@ -97,8 +99,12 @@ only full run of that flow.
 | Hold buffer area, routed | at most 162.6 um2 (half of 1.0) | 325.3 um2 (4,462) | 97.3 um2 (1,335), met | `scripts/hold_breakdown.tcl` |
 | Hold, func and shift, SS / TT / FF | at least +6.0 ps | +31.5 / +16.6 / +5.6 ps | +28.5 / +14.5 / +7.0 ps, met | sign-off |
 | Setup, func, SS | at least +5.0 ps | +7.15 ps | +14.50 ps, met | sign-off |
-| Whole sign-off, both modes | SIGNOFF PASS | passed | failed: equiv, gate-level bench, clock-pin slew at TT, slew at FF | sign-off |
-| Own checks with their bad inputs | pass | 16 of 16 | see `runs/f4_release_1_1.rst` | `scripts/own_checks.sh` |
+| Whole sign-off, both modes | SIGNOFF PASS | passed | failed: equivalence to synthesis and to the RTL, gate-level bench, clock-pin slew at TT, slew at FF, and the release record bar | sign-off |
+| Core tree skew and insertion, SS / TT / FF | 80 ps, 350 ps | 64.6 / 54.1 / 49.8 ps, 316.4 / 246.1 / 208.8 ps | 65.0 / 53.8 / 49.5 ps, 315.9 / 244.9 / 207.6 ps, met | `scripts/clock_trees.tcl` |
+| SLVT share | at most 28% | 9.99% | 10.49%, met | `scripts/vt_share.tcl` |
+| Static IR drop, VDD / VSS | 3% per rail | 2.23% / 2.27% | 2.22% / 2.27%, met | sign-off |
+| Outline | frozen | 36,279.7 um2 | the same, met | sign-off goal |
+| Own checks with their bad inputs | pass | 16 of 16 | 20 of 20, met | `scripts/own_checks.sh` |
 
 F4's sign-off failures and their causes (`runs/f4_release_1_1.rst`, rows
 in `signoff/pending`):
@@ -115,6 +121,9 @@ in `signoff/pending`):
   and above, where the tree step estimates them.
 - 18 loads of one high-fanout placement buffer net read 0.3289 ns of slew at
   FF (limit 0.32). The cause was not traced.
+- The release run's record bar failed on the cell area (6,403.2 um2 against
+  6,627.7 recorded from F3). The release that passes needs a `--record` run
+  ahead of its release run.
 
 These fixes are in the flow at the head of `main` but have not been run
 through layout.
@@ -138,8 +147,8 @@ target, the chain check on the tree step's and the final database with two
 bad inputs, a hold budget bad input that fails at any hold area, and a bad
 input for the ECO's removal list.
 
-Open: release 1.1's sign-off. `signoff/pending` lists F4's four failing
-checks (equiv, gatesim, clock-pin slew at TT, slew at FF) with their
+Open: release 1.1's sign-off. `signoff/pending` lists F4's failing items
+(equiv, rtl, gatesim, clock-pin slew at TT, slew at FF, record) with their
 figures and causes; the fixes of the first two are in the flow, and the
 clock routing layers are set for the third, none of it yet run through
 layout. The slew at FF has no traced cause. The hand-off views have not been
