@@ -171,8 +171,10 @@ wires on M5, where this leaf read 52 ps at SS, under the balancing step's
 and above (``flow/grt_pre.tcl``).
 
 The data slew at FF failed on 18 of the 115 loads of ``net8010``, driven by
-the placement buffer ``place8011`` (BUFx10): 0.3289 ns against 0.32. The net
-passed in F3. Its cause was not traced.
+the placement buffer ``place8011`` (BUFx10): 0.3289 ns against 0.32. The
+net has the same driver and loads as in F3, where its worst load read
+0.2538 ns at FF on F3's SPEF, so its routed wire changed between the two
+runs. How, and why, was not traced.
 
 Own checks
 ----------
