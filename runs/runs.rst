@@ -178,3 +178,12 @@ something is kept beside this table.
      - 0 (router)
      - 6,403
      - ``f4_release_1_1.rst``
+   * - C7
+     - F4's placement through detailed routing with the chain fix and clock nets on M5 to M7
+     - --
+     - --
+     - 1,671 buffers (tree step 1,613, global routing 58)
+     - 0
+     - --
+     - --
+     - ``c7_fixes_to_route.rst``
