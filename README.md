@@ -125,8 +125,11 @@ in `signoff/pending`):
   6,627.7 recorded from F3). The release that passes needs a `--record` run
   ahead of its release run.
 
-These fixes are in the flow at the head of `main` but have not been run
-through layout.
+These fixes are in the flow at the head of `main`. Run C7 took them through
+the tree step and global routing (`runs/c7_fixes_to_route.rst`: the chain
+comparison passed, no overflow, 1,613 and 58 hold buffers); its detailed
+routing had not ended when this was written, so they have not been judged
+by the sign-off.
 
 ## What is closed and what is open
 
