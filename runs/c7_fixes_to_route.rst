@@ -25,6 +25,21 @@ F4. Global routing had no overflow, with 371,114 um of wire against
    [INFO GRT-0018] Total wirelength: 371114 um
    [INFO RSZ-0032] Inserted 58 hold buffers.
 
-Detailed routing had not ended when this record was written, so the clock
-and data slews that failed in F4, and the equivalence, are not yet known for
-this flow.
+Detailed routing ended with 0 violations. The routed database before the
+final report (``5_2_route.odb``) was extracted with the flow's rules and
+timed in func at TT and FF, outside the sign-off command:
+
+.. table:: Slews that failed in F4, routed C7 against F3 and F4 (ps)
+
+   ==============================================  =====  =====  =====  =====
+   Figure                                          Limit  F3     F4     C7
+   ==============================================  =====  =====  =====  =====
+   Clock-pin slew at TT, worst of all registers    60     38.0   74.4   44.0
+   ``fold.fold_levels[5]`` clock pin at TT         60     28.8   74.4   28.4
+   ``net8010`` worst load (``_79665_/A``) at FF    320    253.8  328.9  306.6
+   ==============================================  =====  =====  =====  =====
+
+F3 and F4 are read on their final databases, C7 before its final report and
+ECO. Both slews are within their limits again, the data slew with 13 ps to
+spare. The equivalence and the gate-level bench need the final database and
+were not run on C7, nor were the ECO, the sign-off or the own checks.

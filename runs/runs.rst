@@ -184,6 +184,6 @@ something is kept beside this table.
      - --
      - 1,671 buffers (tree step 1,613, global routing 58)
      - 0
-     - --
+     - 0 (router)
      - --
      - ``c7_fixes_to_route.rst``

@@ -127,9 +127,11 @@ in `signoff/pending`):
 
 These fixes are in the flow at the head of `main`. Run C7 took them through
 the tree step and global routing (`runs/c7_fixes_to_route.rst`: the chain
-comparison passed, no overflow, 1,613 and 58 hold buffers); its detailed
-routing had not ended when this was written, so they have not been judged
-by the sign-off.
+comparison passed, no overflow, 1,613 and 58 hold buffers) and detailed
+routing (0 violations). Timed outside the sign-off on its own extraction,
+the worst clock-pin slew at TT read 44.0 ps and the slew on `net8010` at FF
+306.6 ps, both within their limits. C7 did not reach the ECO or the
+sign-off, so the fixes have not been judged by it.
 
 ## What is closed and what is open
 
