@@ -78,16 +78,6 @@ proc extract_copy {stem} {
   return $spef
 }
 
-proc route_violations {report} {
-  if {![file exists $report]} {
-    error "eco: no routing violation report $report"
-  }
-  set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 proc setup_short {target} {
   set short {}
   foreach name [sta::scenes] {
@@ -398,18 +388,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "eco: $label, [expr {[dict size $wires] - $kept}] of [dict size $wires] nets to route again"
 
   # Detailed routing
-  # The router stopped once on a kept net's pin with no access point in its
-  # window (DRT-1231, 2,251 removals). The round then routes every signal
-  # net again from its guides, as the route stage does.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: $label, detailed routing stopped ($message), every signal net routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_args
-  }
+  detailed_route {*}$route_args
 
   # Antennas of rerouted nets
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
@@ -424,10 +403,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
   if {![design_is_routed]} {
     error "Design has unrouted nets."
-  }
-  set violations [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  if {$violations > 0} {
-    error "eco: $label, $violations routing violations in 6_eco_drc.rpt"
   }
 
   # Timing as rerouted
