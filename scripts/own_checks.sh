@@ -152,6 +152,16 @@ if ! missing eco_bad_removal "$database"; then
     record eco_bad_removal $?
 fi
 
+# The ECO's routing must route again only after a stop on a pin of the design
+# without an access point, with that net's wire destroyed, and must refuse
+# any other stop, a repeated one, and a missing or failing violation report
+if ! missing eco_bad_route "$database"; then
+    ECO_DB=$database ECO_ROUTE_WORK=$OUT/eco_bad_route timeout "$TIME_LIMIT" \
+      openroad -exit -no_init -threads $THREADS tests/cases/eco_bad_route.tcl > "$OUT/eco_bad_route.log" 2>&1 &&
+      grep -q "^eco_bad_route: bad stops and reports refused" "$OUT/eco_bad_route.log"
+    record eco_bad_route $?
+fi
+
 # =============================================================================
 # DFE loop
 # =============================================================================
