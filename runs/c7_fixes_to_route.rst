@@ -43,3 +43,37 @@ F3 and F4 are read on their final databases, C7 before its final report and
 ECO. Both slews are within their limits again, the data slew with 13 ps to
 spare. The equivalence and the gate-level bench need the final database and
 were not run on C7, nor were the ECO, the sign-off or the own checks.
+
+ECO
+---
+
+The final report and the timing ECO of the flow at commit ``54d41ac`` were
+then run on C7's routed database (10 threads). The ECO read the flow's SPEF
+and found setup at +7.64 ps at SS (F4: +14.69) and hold at +1.17 ps at FF,
+with 1,671 hold buffers (121.8 um2) on the design. It chose 457 of them
+(33.3 um2) for removal and 17 endpoints for new buffers, and 918 of 51,435
+nets lost their wires. Detailed routing of the round stopped 23 minutes
+in, in its third iteration, on a scan input whose net the edits had left
+alone::
+
+   eco: 457 removable at 7.00 ps, 33.32 um2
+   eco: round1, 457 hold buffers to remove, 17 hold endpoints, 17 buffers planned
+   eco: round1, 918 of 51435 nets to route again
+   [INFO DRT-0199]   Number of violations = 379.
+   [INFO DRT-0199]   Number of violations = 151.
+   [ERROR DRT-1231] Pin ffe.index_c2_q\[17\]$_DFF_P_/SI does not have access point
+
+The sign-off command's closing notes (section asap7) describe the same stop
+on an ECO's routing of a routed block, on nets that were not touched, and a
+way past it that routed clean: destroy those nets' wires and route again.
+The ECO now does that (``flow/eco_route.tcl``): a round whose routing stops
+on DRT-1231 destroys the wire of each named pin's net and routes again, up
+to three more times; a stop of any other kind, a pin not in the design, or
+a stop that outlasts the retries stops the ECO, and so does any violation
+left in the router's report. Its own check (``tests/cases/eco_bad_route.tcl``)
+replaces the router with a stand-in that stops as told. On C7's final
+database it passed the good case, which destroyed the scan net's wire and
+routed again, and refused the other four.
+
+C7 stopped there. Its ECO was not run again with the change, so the change
+has not yet been seen to route a real stop.
