@@ -367,6 +367,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # routed again on their new guides.
   set pins_after [net_pins]
   set kept 0
+  set ndr_nets 0
   dict for {name wire} $wires {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
@@ -384,9 +385,20 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       $restored setIsJumper $jumper
       $restored setIsConnectedToTerm $term
     }
+    # Nets with a non-default rule (the tree's upper levels, double spacing)
+    # keep their guides but not their wires. Kept, their wires read as
+    # spacing violations against the rails at M1 and M2 once loaded again:
+    # 151 violations, every one on such a net, that 60 iterations did not
+    # clear in run F5's ECO. Routed afresh they are routed as in the route
+    # stage.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ndr_nets
+      continue
+    }
     incr kept
   }
-  puts "eco: $label, [expr {[dict size $wires] - $kept}] of [dict size $wires] nets to route again"
+  puts "eco: $label, [expr {[dict size $wires] - $kept}] of [dict size $wires] nets to route again, $ndr_nets of them with a non-default rule"
 
   # Detailed routing
   route_round $label
