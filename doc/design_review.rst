@@ -165,7 +165,7 @@ fixes are in those scripts.
        BUFx24 buffers (``hold_bad_<n>``) until hold cells take 15% of the
        cell area, whatever the starting hold area.
      - ``hold_breakdown_bad`` of the own checks, which must fail on the
-       budget. Run F4.
+       budget. Runs F4 and F6.
    * - T2
      - ``remove_buffers`` given an empty or unmatched list removes every
        buffer of the design, the clock tree buffers included.
@@ -174,7 +174,7 @@ fixes are in those scripts.
        instances.
      - The instance check of the timing ECO (``flow/eco.tcl``), which
        stops the ECO when instances other than the listed ones disappear.
-       Run F4.
+       Runs F4 and F6.
    * - T3
      - The tree step repairs hold on estimated wires, and global routing
        repairs again on its own estimates. The second repair hides how far
@@ -195,7 +195,7 @@ fixes are in those scripts.
      - The ECO repairs hold to 7 ps, and the block must sign off with at
        least +6.0 ps of hold in every mode and corner.
      - The ECO's hold target of 7 ps and sign-off hold of at least
-       +6.0 ps at SS, TT and FF. Run F4.
+       +6.0 ps at SS, TT and FF. Runs F4 and F6.
    * - T5
      - The scan chains are traced only on the placed database. The tree
        step, the hold repairs and the ECO edit the scan paths afterwards,
@@ -206,4 +206,4 @@ fixes are in those scripts.
        final database, and each traced order must equal the chain file
        element by element, lockup latches included.
      - ``chains_cts`` and ``chains_final`` of the own checks, with the bad
-       inputs ``chains_bad_lockup`` and ``chains_bad_order``. Run F4.
+       inputs ``chains_bad_lockup`` and ``chains_bad_order``. Runs F4 and F6.

@@ -64,12 +64,13 @@ aside. The abstract's outline, pins, supply pins and obstructions are held
 to the GDS. Each comparison is also run on a changed copy, which it must
 refuse.
 
-In run F3 the largest difference between a model and the flat block was
-5.8 ps at SS, 3.9 ps at TT and 2.9 ps at FF in func, and 0.5 and 0.3 ps at
-SS and FF in shift, all on output setup, where the model is pessimistic.
-With the mode's derates on the flat block, the models read up to 25.8 ps
-more slack at SS (``rec_in_valid`` setup), which the top's derates must
-cover.
+In run F6 (release 1.1) the largest difference between a model and the
+flat block was 5.8 ps at SS, 3.9 ps at TT and 2.9 ps at FF in func, and 0.5
+and 0.3 ps at SS and FF in shift, all on output setup, where the model is
+pessimistic (``views/summary.txt`` of the ECO's build). With the mode's
+derates on the flat block, the models read up to 26.4 ps more slack at SS
+(``rec_in_valid`` setup), which the top's derates must cover. Run F3
+(release 1.0) gave the same largest differences and 25.8 ps with derates.
 
 3 Pins and floorplan
 ====================
@@ -92,26 +93,29 @@ drives all three trees in shift mode through a clock mux at each root.
 ``scan_mode`` must be static in functional operation.
 
 The top balances its own clock tree to the block's insertion delays. The
-table gives the latency from each clock port to the block's sinks in run F3,
-with derates off, from ``scripts/clock_trees.tcl`` (functional trees) and
-``scripts/shift_trees.tcl`` (``scan_clk`` through each tree in shift).
+table gives the latency from each clock port to the block's sinks in run F6
+(release 1.1), with derates off, from ``scripts/clock_trees.tcl``
+(functional trees) and ``scripts/shift_trees.tcl`` (``scan_clk`` through
+each tree in shift). Release 1.0 (run F3) differs by 4.2 ps or less in any
+entry of the functional trees.
 
-.. table:: Clock insertion delay, run F3, min / mean / max (ps)
+.. table:: Clock insertion delay, run F6, min / mean / max (ps)
 
    ============================  =====================  =====================  =====================
    Clock                         SS                     TT                     FF
    ============================  =====================  =====================  =====================
-   ``core_clk``                  251.8 / 266.4 / 316.4  192.0 / 205.1 / 246.1  159.0 / 171.4 / 208.8
-   ``rec_clk``                   143.1 / 154.6 / 171.2  106.2 / 115.3 / 128.0  85.5 / 93.6 / 104.2
-   ``host_clk``                  86.2 / 88.8 / 91.3     64.0 / 66.6 / 69.1     51.7 / 54.4 / 57.0
-   ``scan_clk``, core tree       335.8 / 350.5 / 400.5  255.6 / 268.7 / 309.7  211.1 / 223.4 / 260.9
-   ``scan_clk``, rec tree        219.1 / 230.7 / 247.2  165.2 / 174.4 / 187.0  134.5 / 142.6 / 153.2
-   ``scan_clk``, host tree       179.3 / 181.8 / 184.4  135.7 / 138.4 / 140.9  110.9 / 113.7 / 116.2
+   ``core_clk``                  253.6 / 269.4 / 320.6  194.6 / 206.7 / 244.7  160.5 / 172.0 / 206.5
+   ``rec_clk``                   144.7 / 155.9 / 172.3  107.8 / 116.7 / 129.5  87.2 / 95.1 / 105.8
+   ``host_clk``                  86.7 / 89.1 / 90.9     64.4 / 66.8 / 68.5     52.1 / 54.5 / 56.3
+   ``scan_clk``, core tree       334.6 / 350.5 / 401.7  255.8 / 267.9 / 305.9  210.4 / 221.9 / 256.5
+   ``scan_clk``, rec tree        218.9 / 230.1 / 246.5  164.6 / 173.6 / 186.3  133.7 / 141.6 / 152.3
+   ``scan_clk``, host tree       175.7 / 178.1 / 179.8  132.4 / 134.8 / 136.6  107.8 / 110.2 / 112.0
    ============================  =====================  =====================  =====================
 
 Port delays are counted from the mean arrival at each clock's port
-registers (section 5), which the sign-off command gives as 260.8, 151.5 and
-85.3 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS.
+registers (section 5), which the sign-off command gives as 264.0, 152.8 and
+85.7 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS in run F6
+(260.8, 151.5 and 85.3 ps in F3).
 
 Each reset may be asserted at any time, with its clock running or stopped.
 ``core_rst_n`` must stay low for at least 20 ``core_clk`` cycles, because the
@@ -146,9 +150,9 @@ drive 10 fF.
 
 The block has one supply pair, VDD and VSS, with the mesh on M8 and M9. The
 static IR drop of the block is judged with its bumps on a 40 um pitch, each
-fed as a 16 um pad, and must stay within 3% of the supply. In run F3 the
-block takes 2.23% on VDD and 2.27% on VSS, both at the FIFO column on the
-west edge, at 83.9 mW for the workload. The top's own drop to the bumps
+fed as a 16 um pad, and must stay within 3% of the supply. In run F6 the
+block takes 2.22% on VDD and 2.27% on VSS, both at the FIFO column on the
+west edge, at 83.7 mW for the workload (F3: 2.23% and 2.27%, 83.9 mW). The top's own drop to the bumps
 comes on top of the block's, so the chip's IR budget must hold both.
 
 The macros have typical views only, with no power at SS or FF and no
@@ -182,8 +186,11 @@ net follow each other, and the leaves follow from later to earlier
 order therefore changes whenever the tree does. The chain file of the
 delivered database is the one to use (``scan_chains.txt`` in the ECO's
 results); the order at placement is kept beside it as
-``scan_chains_placed.txt``. Release 1.0's database (run F3) predates the
-reordering and carries the chains in their placement order.
+``scan_chains_placed.txt``. In release 1.1 (run F6) the reordering took the
+chains' wire from 12,592 to 15,498 um, and 109 links capture more than 1 ps
+later than they launch, the latest by 5.9 ps at SS. Release 1.0's database
+(run F3) predates the reordering and carries the chains in their placement
+order, with the same lengths, tree order and lockup latches.
 
 Four copies can keep 32 chains of their own, or the top can join chain *i*
 of one copy to chain *i* of the next, for 8 chains of about 2,500 flops. A

@@ -75,5 +75,19 @@ replaces the router with a stand-in that stops as told. On C7's final
 database it passed the good case, which destroyed the scan net's wire and
 routed again, and refused the other four.
 
-C7 stopped there. Its ECO was not run again with the change, so the change
-has not yet been seen to route a real stop.
+C7 stopped there, and its ECO was not run again with the change.
+
+Run F5 (``make signoff`` from an empty build folder, same flow, 12 threads)
+reached the same ECO with the same figures as C7 and stopped on DRT-1231 at
+the same pin. The retry destroyed that scan net's wire and routed again,
+past the stop, but the router then held 151 violations for 60 iterations,
+nearly all of them spacing between clock nets with the tree's non-default
+rule (``clknet_0_*`` and the gated clocks) and the VDD and VSS rails on M1
+and M2, and the violation check stopped the ECO. Those nets were among the
+ones whose wires the ECO had restored from the routed database. The ECO now
+keeps their guides but destroys their wires and routes them afresh (commit
+``22d79b5``). Started again in the same folder, F5's first ECO round routed
+974 nets, 56 of them with the non-default rule, from 312 violations to 0 by
+the router's second iteration. F5's build folder was lost before the rest
+of its ECO and its sign-off ran; run F6 repeated the whole flow (record
+``f6_release_1_1.rst``).

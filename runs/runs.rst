@@ -187,3 +187,21 @@ something is kept beside this table.
      - 0 (router)
      - --
      - ``c7_fixes_to_route.rst``
+   * - F5
+     - ``make signoff`` from an empty build folder at ``b634acf``, then ``22d79b5``; the ECO stopped twice (DRT-1231, then non-default-rule clock wires); build folder lost before sign-off
+     - --
+     - --
+     - 1,671 buffers before the ECO, as C7
+     - 0
+     - 0 (router)
+     - --
+     - ``c7_fixes_to_route.rst`` (section ECO)
+   * - F6
+     - ``make signoff`` from an empty build folder at ``22d79b5``; release 1.1 (SIGNOFF PASS with ``--release`` on ``2f60916``)
+     - +7.93 (sign-off, SS)
+     - 0
+     - +7.29 ps at FF; 1,232 buffers, 89.8 um2, 1.40%
+     - 0
+     - 0 (router, deck)
+     - 6,396
+     - ``f6_release_1_1.rst``

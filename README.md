@@ -10,43 +10,41 @@ cycle to the host. It is one flat ASAP7 block, `kendang_emt`, with 14 SRAM
 macros and about 49,000 synthesized cells, built for 1.0 GHz at SS (0.63 V, 100 C) in
 the modes `func` and `shift`.
 
-![Routed design, run F3](runs/f3_routed.png)
+![Routed design, run F6](runs/f6_routed.png)
 
-The picture shows run F3 after the timing ECO, with flops coloured by
+The picture shows run F6 after the timing ECO, with flops coloured by
 unit: the mask copies in four facing pairs along the north edge, the FIFO
 column on the west edge, the log banks in the south-east corner, and the
 FFE, CDR, DFE and fold logic in the south band from west to east.
 
-**Status: release 1.0, commit `384eef3`, signed off (SIGNOFF PASS) on run F3,
-is the current release.** Run F3 is `make signoff` as one command, from a
-clean clone of commit `384eef3` with an empty build folder: the RTL of the
-freeze (`54735c4`), the frozen outline, 12 threads for every flow stage and
-the ECO. The whole sign-off passed in both modes at every corner, with the
-locked `die_area_um2` goal, and the own checks passed on the same database
-with their bad inputs failing (16 of 16). `signoff run --release` on the same
-database and commit then passed the release bars (SIGNOFF PASS, 29 checks),
-and a run with `--record` wrote `runs/signoff.csv`. The run's record is
-`runs/f3_clean_run.rst`. To rebuild release 1.0, `git checkout 384eef3`, then
-`make signoff`.
+**Status: release 1.1, commit `2f60916`, run F6, is the current
+release.** Run F6 is `make signoff` as one command, from a clean clone of
+commit `22d79b5` with an empty build folder: the RTL of the freeze
+(`54735c4`), the frozen outline, 12 threads for every flow stage and the
+ECO. Its hold buffers take 89.8 um2 (1,232 cells, 1.40% of the cell area),
+against 325.3 um2 in release 1.0, with hold at +7.3 ps or more at every
+corner in both modes. `make signoff`'s own sign-off run ended in SIGNOFF
+FAIL only on the pending rows of run F4 that nothing failed under any more
+("remove the row"), with the record bar open on its row; every check's
+items passed. The own checks passed on the same database with their bad
+inputs failing (22 of 22). A `--record` run then wrote `runs/signoff.csv`,
+and commit `2f60916` adds that file and empties `signoff/pending`, with
+nothing that the flow reads changed. On that commit and the same database
+`signoff run --release` gave SIGNOFF PASS (29 checks passed); a plain `signoff run`
+beside it had not ended when this was written. The run's record is `runs/f6_release_1_1.rst`.
 
-**Release 1.1 (hold buffer area) is not declared.** Its first full run, F4
-(commit `878f4bd`, `runs/f4_release_1_1.rst`), cut the routed hold buffers
-from 325.3 to 97.3 um2 and kept hold at +7.0 ps or more at every corner, but
-its sign-off failed, with the rows in `signoff/pending`: a functional
-difference at one register, caused by the chain reordering and fixed since
-in `flow/scan_restitch.tcl` (equivalence and gate-level bench); clock-pin
-slew at TT on one leaf routed on thin metal; data slew at FF on one
-high-fanout net; and the release run's record bar, since the cell area moved
-from the figures recorded for release 1.0. The flow at the head of
-`main` has not been run through layout since that fix. Section "Release
-1.1" below gives the figures.
+Release 1.0 (commit `384eef3`, run F3, `runs/f3_clean_run.rst`) stays
+as it was: it signed off with 4,462 hold buffers (325.3 um2). To rebuild
+it, `git checkout 384eef3`, then `make signoff`.
 
 ## Targets and results
 
 Sign-off figures come from the sign-off command on the routed database
 (extracted parasitics, 5% OCV, 10% on the typical-only macros). Figures that
-rest on the macros' typical-only Liberty or power are estimates. Every
-figure below is from run F3 unless the row says otherwise.
+rest on the macros' typical-only Liberty or power are estimates. The table
+below gives release 1.0's figures, every one from run F3 unless the row
+says otherwise; section "Release 1.1" gives the current release's figures
+(run F6) beside them, for every target that the release names.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,47 +89,42 @@ plus the 95th percentile of the estimate's error at the scan inputs), and
 its ECO removes the buffers that the extracted timing at every corner shows
 unneeded and repairs hold to 7 ps in rounds until no endpoint is under it.
 
-The table gives release 1.1's targets against run F4, the first and so far
-only full run of that flow.
+The table gives release 1.1's targets against release 1.0 (run F3), the
+first full run of the new flow (F4) and the release run (F6).
 
-| Target | Specification | F3 (release 1.0) | F4 | Source |
-|---|---|---|---|---|
-| Hold buffer area, routed | at most 162.6 um2 (half of 1.0) | 325.3 um2 (4,462) | 97.3 um2 (1,335), met | `scripts/hold_breakdown.tcl` |
-| Hold, func and shift, SS / TT / FF | at least +6.0 ps | +31.5 / +16.6 / +5.6 ps | +28.5 / +14.5 / +7.0 ps, met | sign-off |
-| Setup, func, SS | at least +5.0 ps | +7.15 ps | +14.50 ps, met | sign-off |
-| Whole sign-off, both modes | SIGNOFF PASS | passed | failed: equivalence to synthesis and to the RTL, gate-level bench, clock-pin slew at TT, slew at FF, and the release record bar | sign-off |
-| Core tree skew and insertion, SS / TT / FF | 80 ps, 350 ps | 64.6 / 54.1 / 49.8 ps, 316.4 / 246.1 / 208.8 ps | 65.0 / 53.8 / 49.5 ps, 315.9 / 244.9 / 207.6 ps, met | `scripts/clock_trees.tcl` |
-| SLVT share | at most 28% | 9.99% | 10.49%, met | `scripts/vt_share.tcl` |
-| Static IR drop, VDD / VSS | 3% per rail | 2.23% / 2.27% | 2.22% / 2.27%, met | sign-off |
-| Outline | frozen | 36,279.7 um2 | the same, met | sign-off goal |
-| Own checks with their bad inputs | pass | 16 of 16 | 20 of 20, met | `scripts/own_checks.sh` |
+| Target | Specification | F3 (release 1.0) | F4 | F6 (release 1.1) | Source |
+|---|---|---|---|---|---|
+| Hold buffer area, routed | at most 162.6 um2 (half of 1.0) | 325.3 um2 (4,462) | 97.3 um2 (1,335) | 89.8 um2 (1,232), met | `scripts/hold_breakdown.tcl` |
+| Hold, func and shift, SS / TT / FF | at least +6.0 ps | +31.5 / +16.6 / +5.6 ps | +28.5 / +14.5 / +7.0 ps | +25.8 / +14.7 / +7.3 ps, met | sign-off |
+| Setup, func, SS | at least +5.0 ps | +7.15 ps | +14.50 ps | +7.93 ps, met | sign-off |
+| Whole sign-off, both modes | SIGNOFF PASS | passed | failed (equivalence, gate-level bench, clock-pin slew at TT, slew at FF, record) | passed (`--release` on `2f60916`), met | sign-off |
+| Core tree skew and insertion, SS / TT / FF | 80 ps, 350 ps | 64.6 / 54.1 / 49.8 ps, 316.4 / 246.1 / 208.8 ps | 65.0 / 53.8 / 49.5 ps, 315.9 / 244.9 / 207.6 ps | 67.0 / 50.1 / 46.0 ps, 320.6 / 244.7 / 206.5 ps, met | `scripts/clock_trees.tcl` |
+| SLVT share | at most 28% | 9.99% | 10.49% | 10.80%, met | `scripts/vt_share.tcl` |
+| Static IR drop, VDD / VSS | 3% per rail | 2.23% / 2.27% | 2.22% / 2.27% | 2.22% / 2.27%, met | sign-off |
+| Outline | frozen | 36,279.7 um2 | the same | the same, met | sign-off goal |
+| Own checks with their bad inputs | pass | 16 of 16 | 20 of 20 | 22 of 22, met | `scripts/own_checks.sh` |
+| Power at the workload | against F3 | 83.9 mW | 83.7 mW | 83.7 mW | sign-off |
 
-F4's sign-off failures and their causes (`runs/f4_release_1_1.rst`, rows
-in `signoff/pending`):
-- The chain reordering moved a placement wire buffer that fed both the scan
-  output path and a gate of the host port, so `host_port.out_data[20]`
-  lost its logic. The equivalence check and three gate-level bench runs on
-  the final netlist caught it; the scan shift simulation and the chain
-  checks could not. The reordering now stops at such a buffer and compares
-  the driver of every input pin off the scan path before and after, and
-  stops the flow on any change.
-- Seven clock pins of one fold leaf read 74.4 ps of slew at TT (limit 60).
-  The leaf is placed as in F3, where it read 28.8 ps, but the router took
-  it on M2 and M3 instead of M6. Global routing now keeps clock nets on M5
-  and above, where the tree step estimates them.
-- 18 loads of one high-fanout placement buffer net read 0.3289 ns of slew at
-  FF (limit 0.32). The cause was not traced.
-- The release run's record bar failed on the cell area (6,403.2 um2 against
-  6,627.7 recorded from F3). The release that passes needs a `--record` run
-  ahead of its release run.
+F4's sign-off failed on four causes (`runs/f4_release_1_1.rst`), and F6
+passes all four, three of them through changes to the flow: the chain reordering moved a placement wire
+buffer that fed a gate of the host port as well as the scan path, so
+`host_port.out_data[20]` lost its logic (the walk now stops at a net with
+more than one load, and the stitch proves every input pin off the scan path
+unchanged); one fold leaf was routed on M2 and M3 and read 74.4 ps of
+clock-pin slew at TT (global routing now keeps clock nets on M5 and above;
+44.0 ps in F6); 18 loads of `net8010` read 0.3289 ns of slew at FF (0.3066
+ns in F6, with no change aimed at it, so this one passes on the router's
+choice, not on a fix); and the record bar, since the cell
+area moved from release 1.0's.
 
-These fixes are in the flow at the head of `main`. Run C7 took them through
-the tree step and global routing (`runs/c7_fixes_to_route.rst`: the chain
-comparison passed, no overflow, 1,613 and 58 hold buffers) and detailed
-routing (0 violations). Timed outside the sign-off on its own extraction,
-the worst clock-pin slew at TT read 44.0 ps and the slew on `net8010` at FF
-306.6 ps, both within their limits. C7 did not reach the ECO or the
-sign-off, so the fixes have not been judged by it.
+Run C7 took the fixes through detailed routing; its ECO stopped on a pin
+without an access point (DRT-1231), and the ECO now destroys that net's
+wire and routes again (`flow/eco_route.tcl`). Run F5, the same flow from an
+empty build folder, stopped in the ECO on the same pin and, after the retry,
+on 151 spacing violations of restored clock wires with the tree's
+non-default rule; the ECO now routes those nets afresh. F5's build folder
+was lost before its sign-off ran, and F6 repeated the flow from the start
+(`runs/c7_fixes_to_route.rst`, `runs/f6_release_1_1.rst`).
 
 ## What is closed and what is open
 
@@ -152,21 +145,33 @@ target, the chain check on the tree step's and the final database with two
 bad inputs, a hold budget bad input that fails at any hold area, and a bad
 input for the ECO's removal list.
 
-Open: release 1.1's sign-off. `signoff/pending` lists F4's failing items
-(equiv, rtl, gatesim, clock-pin slew at TT, slew at FF, record) with their
-figures and causes; the fixes of the first two are in the flow, and the
-clock routing layers are set for the third, none of it yet run through
-layout. The slew at FF has no traced cause. The hand-off views have not been
-read into a chip-level run.
+Release 1.1 closed on run F6, with everything above and the fixes of F4's
+failures (the chain walk's stop and input-pin proof, clock nets on M5 and
+above), the ECO's routing retry on DRT-1231 with its own check, and fresh
+routing of the clock nets with a non-default rule in the ECO.
+
+Open: `signoff/pending` is empty. The hand-off views have not been read
+into a chip-level run. No target of release 1.1 is open.
 
 Known weaknesses, noticed and left as they are:
-- In release 1.0, setup at SS leaves 7.2 ps and hold at FF 5.6 ps. Flat
-  timing at a top can read hold inside a block 4 to 6 ps worse than the
-  block alone (the sign-off command's closing notes, section asap7); no run
-  of this project has timed the block flat inside a top. Release 1.0's ECO
-  repaired hold to 5 ps, which covers only part of that range. The flow now
-  keeps the margin in the block itself: the ECO's hold target is 7 ps, and
-  run F4 signed off +7.0 ps at FF.
+- In release 1.1, setup at SS leaves 7.9 ps and hold at FF 7.3 ps (release
+  1.0: 7.2 and 5.6 ps). Flat timing at a top can read hold inside a block 4
+  to 6 ps worse than the block alone (the sign-off command's closing notes,
+  section asap7); no run of this project has timed the block flat inside a
+  top. The block keeps that margin itself: the ECO repairs hold to 7 ps on
+  the routed SPEF, and release 1.1 signs off at +7.3 ps or more.
+- Data slew at FF leaves 13 ps to its 0.32 ns limit on `net8010`, a
+  placement buffer net of 115 loads that failed in F4 at 0.3289 ns; the flow
+  does not steer that net's routing.
+- The ECO's retry on DRT-1231 routed past a real stop once (run F5), but in
+  F5 the ECO then stopped on other violations, since fixed; F6's ECO did not
+  stop on DRT-1231, so a whole ECO through a retry has not been seen to end
+  clean. The retry's own check uses a stand-in router.
+- `make eco` has no up-to-date check, so every `make signoff` runs the ECO,
+  the views and the sign-off again (about 2.5 hours on 12 threads).
+- `make signoff` of a commit whose pending list names items that pass ends
+  in SIGNOFF FAIL ("remove the row"); release 1.1's own `make signoff` did,
+  before its pending rows were removed.
 - The two mutant survivors (`emt_log_writer` staged summary valid without
   reset, lane 4 `select_valid_q` stuck at 1) are equivalent at every port,
   proved in CI (`tests/formal/mutant_equiv.sh`). The first proof assumes a
@@ -174,7 +179,8 @@ Known weaknesses, noticed and left as they are:
   minimum on `core_rst_n` gives. A `core_rst_n` pulse of 14 cycles, outside
   the interface, made the unmutated design send zero words to the host
   port in a scratch simulation.
-- The core tree's insertion delay at SS is 316.4 ps against 350 ps. The
+- The core tree's insertion delay at SS is 320.6 ps in release 1.1 (316.4
+  ps in 1.0) against 350 ps. The
   root mux that stood 47 um from its pin is placed there by the tree builder,
   which moves each root mux to its loads' centre, and held at the pin the
   tree was 27 ps slower (run C5), so the margin was not widened.
@@ -182,7 +188,7 @@ Known weaknesses, noticed and left as they are:
   column at the core's west edge and must move with it.
 - The IR and power figures rest on the macros' typical-only views and
   assumed power. The DRC deck runs on the windows that the sign-off command
-  draws, 77 of 384 in F3.
+  draws, 77 of 384 in F3 and in F6.
 - The views have been read back into OpenSTA, not into a chip-level run.
   The models carry no derate, and the raw resets' maximum delay bounds have
   no Liberty form (integration notes, section 2).
