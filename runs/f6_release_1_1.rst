@@ -125,10 +125,13 @@ A ``signoff run --record`` (6 jobs, ``--out`` of its own) on the same
 database wrote ``runs/signoff.csv``. Commit ``2f60916`` then holds that
 file and an empty ``signoff/pending``, and differs from ``22d79b5`` in
 nothing that the flow reads (the pending list, the recorded figures and the
-documents). On that commit and the same database, ``signoff run --release``
-gave SIGNOFF PASS (29 checks passed); a plain ``signoff run`` beside it
-had not ended when this was written. The ECO
-stage has no up-to-date check and runs again on every ``make signoff``, so a
+documents). On that commit and the same database, ``signoff run --release`` (7 jobs)
+gave SIGNOFF PASS (29 checks passed), and so did a plain ``signoff
+run`` beside it (4 jobs)::
+
+   SIGNOFF PASS kendang_emt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO stage has no up-to-date check and runs again on every ``make signoff``, so a
 second ``make signoff`` on that commit would have rerun the ECO, the views
 and the sign-off (about 2.5 hours); it was not made.
 

@@ -30,8 +30,8 @@ items passed. The own checks passed on the same database with their bad
 inputs failing (22 of 22). A `--record` run then wrote `runs/signoff.csv`,
 and commit `2f60916` adds that file and empties `signoff/pending`, with
 nothing that the flow reads changed. On that commit and the same database
-`signoff run --release` gave SIGNOFF PASS (29 checks passed); a plain `signoff run`
-beside it had not ended when this was written. The run's record is `runs/f6_release_1_1.rst`.
+`signoff run --release` gave SIGNOFF PASS (29 checks passed), and so did a plain `signoff
+run` beside it. The run's record is `runs/f6_release_1_1.rst`.
 
 Release 1.0 (commit `384eef3`, run F3, `runs/f3_clean_run.rst`) stays
 as it was: it signed off with 4,462 hold buffers (325.3 um2). To rebuild
