@@ -291,7 +291,15 @@ A port never completes a transfer while the logic behind it is in reset.
 asserted, which is after both neighbouring ports have closed in their own
 clocks. In those 16 cycles the core reads no beat and sends no log word. The
 neighbouring domains never see an edge of the core reset that is not aligned
-to their own clock. ``core_rst_n`` must be held low for at least 20
+to their own clock.
+
+From release 1.2, ``core_rst_n`` may be a pulse of any length, shorter than a
+``core_clk`` period included, once the first reset after power-up has held it
+low for 18 ``core_clk`` cycles. A pulse shorter than 18 cycles runs the
+sequence of an 18-cycle pulse, and an assertion during a running sequence
+lengthens it. The specification, section 9.3.1, gives the sequence.
+
+Release 1.1 required ``core_rst_n`` to be held low for at least 20
 ``core_clk`` cycles.
 
 5.2 Outcome of each reset alone

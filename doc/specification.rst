@@ -415,13 +415,78 @@ asserts asynchronously and releases after two edges. All other flops have a
 synchronous reset, so every one of them can be a scan flop.
 
 A FIFO whose sides lie in two domains is reset as a whole when either side
-is reset, and each side stays in reset until both are released. A port drops
-its handshake at once, asynchronously, when its own domain's reset asserts.
-A reset of another domain closes the port on an edge of the port's own
-clock, through a two-flop synchronizer, so that the neighbour never sees a
-handshake change between its edges. The core logic is reset 16 core cycles
-after ``core_rst_n`` asserts, which covers three ``host_clk`` cycles. In that
-time the core neither reads the sample FIFO nor writes the host FIFO.
+is reset. A port drops its handshake at once, asynchronously, when its own
+domain's reset asserts. A reset of another domain closes the port on an edge
+of the port's own clock, through a two-flop synchronizer, so that the
+neighbour never sees a handshake change between its edges.
+
+The two sides of a FIFO need not leave reset together. After a core reset
+the record side of the sample FIFO can be released up to one core cycle
+before the core side, because ``rec_side_rst_n`` rises on the second
+``rec_clk`` edge after the release while ``sample_read_rst_n`` rises on the
+third ``core_clk`` edge. The record port's ready register, which is reset
+with the record side, keeps ``rec_in_ready`` low for one more ``rec_clk``
+cycle, so no beat is accepted until both sides are out of reset. The host
+port is released two ``host_clk`` edges after the core side.
+
+9.3.1 Core reset sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Any assertion of ``core_rst_n`` that the core reset synchronizer catches,
+a pulse shorter than one ``core_clk`` period included, runs the whole
+sequence below. The synchronizer asserts at once and the core stops reading
+the sample FIFO and writing the host FIFO. A delay line then counts
+``core_clk`` edges, and the core logic and the core side of both FIFOs are
+reset on the sixteenth. The synchronizer is not released before the delay
+line has counted 18 edges, so the core logic stays in reset for at least five
+edges. The ports close on their own clock edges and stay closed until the
+sequence has run.
+
+The sequence is timed by the edges at which the synchronizer output is low,
+counted from the first edge after the assertion. The table gives the events
+for a pulse of N core cycles.
+
+.. table:: Core reset sequence for a pulse of N cycles
+
+   =============================  ==================================  ==================================
+   Event                          N of 18 or more                     N below 18
+   =============================  ==================================  ==================================
+   Core stopped, fail flag low    Edge 1                              Edge 1
+   Ports closed                   Second or third own edge after      Second or third own edge after
+                                  the assertion                       edge 1 at the latest
+   Core logic and FIFO core       Edge 16                             Edge 16
+   sides reset
+   Synchronizer released          Edge N + 2                          Edge 20
+   Ports open again               Second or third own edge after      Second or third own edge after
+                                  the release of ``core_rst_n``       edge 18
+   Core logic released            Edge N + 3                          Edge 21
+   Core logic edges in reset      N - 13                              5
+   =============================  ==================================  ==================================
+
+A pulse of 18 cycles or more therefore gives exactly the sequence of release
+1.1, and a shorter pulse gives that of an 18-cycle pulse. A pulse shorter
+than a ``rec_clk`` or ``host_clk`` period can also be seen by that port's
+synchronizer on its own, before the sequence closes the port. The port then
+closes for one cycle, opens for one cycle and closes for the sequence. The
+same happens if ``core_clk`` is stopped during a pulse: the pulse closes the
+ports while it lasts, and the sequence runs and closes them again once
+``core_clk`` starts.
+
+An assertion during a running sequence does not restart it. The delay line
+goes on counting, and the synchronizer is released on the second edge after
+the later of the last release of ``core_rst_n`` and edge 18. The two pulses
+therefore act as one pulse from the first assertion to the last release,
+lengthened to 18 cycles if shorter.
+
+The delay line has no reset, so after power-up it holds no defined value
+until ``core_rst_n`` has been held low for 18 ``core_clk`` edges. The first
+core reset after power-up must run that long. Every later assertion, of any
+length, runs the whole sequence.
+
+Release 1.1 differs for pulses below 18 cycles. Its synchronizer was released
+two edges after ``core_rst_n``, so a pulse of N cycles held the core logic in
+reset for N - 13 edges, and a pulse of 13 cycles or less reset the port
+sides of both FIFOs but never their core sides.
 
 Every clock gate is forced on while a reset that reaches its flops is
 asserted, cross-side copies included, so that synchronous resets take effect

@@ -1,0 +1,117 @@
+Release 1.2 core reset: any assertion that the core reset synchronizer
+catches runs the whole sequence of an 18-cycle pulse.
+
+--- a/rtl/emt_reset_ctrl.sv
++++ b/rtl/emt_reset_ctrl.sv
+@@ -30,7 +30,8 @@
+   output logic host_side_rst_n
+ );
+ 
+-  localparam int DELAY = 16;
++  localparam int DELAY   = 16;
++  localparam int STRETCH = 18;
+ 
+   logic rec_sync_n;
+   logic host_sync_n;
+@@ -44,8 +45,9 @@
+   logic rec_copy_clean;
+   logic host_copy_clean;
+ 
+-  logic [DELAY-2:0] delay_line;
+-  logic             logic_rst_n;
++  logic [STRETCH-1:0] delay_line;
++  logic               logic_rst_n;
++  logic               stretch_open;
+ 
+   // ---------------------------------------------------------------------------
+   // Own domain synchronizers
+@@ -57,9 +59,13 @@
+     .rst_sync_n (rec_sync_n)
+   );
+ 
+-  emt_reset_sync core_reset_sync (
++  // The first stage is held low until the delay line reaches its end, so
++  // that any pulse the synchronizer catches runs the whole sequence. A pulse
++  // of STRETCH cycles or more sees no difference.
++  emt_reset_sync_held core_reset_sync (
+     .clk        (core_clk),
+     .rst_n      (core_rst_n),
++    .release_ok (core_sync_n | delay_line[STRETCH-1]),
+     .rst_sync_n (core_sync_n)
+   );
+ 
+@@ -75,16 +81,17 @@
+ 
+   // The core reset closes the neighbouring ports on their own clock edges,
+   // so a plain two-flop synchronizer is used instead of an asynchronous
+-  // assert.
++  // assert. stretch_open keeps them closed while a short pulse's sequence
++  // runs, and is high again before a long pulse ends.
+   emt_sync core_into_rec (
+     .clk (rec_clk),
+-    .d   (core_rst_n),
++    .d   (core_rst_n & stretch_open),
+     .q   (core_copy_rec)
+   );
+ 
+   emt_sync core_into_host (
+     .clk (host_clk),
+-    .d   (core_rst_n),
++    .d   (core_rst_n & stretch_open),
+     .q   (core_copy_host)
+   );
+ 
+@@ -140,15 +147,19 @@
+ 
+   // The line fills with ones while the core reset is held and clears once
+   // it is released, so it needs no reset of its own. It flushes any
+-  // power-up state within the minimum core reset length.
++  // power-up state in STRETCH cycles of reset.
+   always_ff @(posedge core_clk) begin
+     if (core_sync_n) begin
+       delay_line <= '0;
+     end else begin
+-      delay_line <= {delay_line[DELAY-3:0], 1'b1};
++      delay_line <= {delay_line[STRETCH-2:0], 1'b1};
+     end
+   end
+ 
++  always_ff @(posedge core_clk) begin
++    stretch_open <= core_sync_n | delay_line[STRETCH-2];
++  end
++
+   // asserted on the sixteenth edge, released with the synchronizer
+   always_ff @(posedge core_clk) begin
+     if (!core_sync_n && delay_line[DELAY-2]) begin
+@@ -179,3 +190,31 @@
+   assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
+ 
+ endmodule
++
++// =============================================================================
++// emt_reset_sync_held : reset synchronizer with a held release
++// =============================================================================
++
++module emt_reset_sync_held (
++  input  logic clk,
++  input  logic rst_n,
++  input  logic release_ok,
++  output logic rst_sync_n
++);
++
++  logic stage1;
++  logic stage2;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stage1 <= 1'b0;
++      stage2 <= 1'b0;
++    end else begin
++      stage1 <= release_ok;
++      stage2 <= stage1;
++    end
++  end
++
++  assign rst_sync_n = stage2;
++
++endmodule
