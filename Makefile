@@ -4,7 +4,11 @@
 
 include flow/Makefile.flow
 
-SIGNOFF_CONFIG = signoff/kendang_emt.toml
+FINAL_BUILD = $(CURDIR)/build/kendang_emt_eco
+FE_BUILD    = $(CURDIR)/build/kendang_emt_fe
+
+SIGNOFF_CONFIG    = signoff/kendang_emt.toml
+SIGNOFF_CONFIG_12 = signoff/kendang_emt_release_1_2.toml
 
 .PHONY: ci bench cases signoff own-checks
 
@@ -24,6 +28,63 @@ cases:
 	python3 model/make_cases.py
 
 # =============================================================================
+# Stages
+# =============================================================================
+
+# Each stage reruns only when the content of its inputs changed. A stage's
+# stamp is written when it ends, so an interrupted run resumes at the stage
+# that did not finish. A stamp is also an input of the stages after it.
+
+define staged
+	@if $(STAMP) check $(1) $(2); then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(1) && $(3) && $(STAMP) write $(1) $(2); \
+	fi
+endef
+
+FLOW_STAMP  = build/kendang_emt/.stamp
+ECO_STAMP   = build/kendang_emt_eco/.stamp
+VIEWS_STAMP = build/kendang_emt_eco/views/.stamp
+
+FLOW_INPUTS  = rtl design.json constraints flow/config.mk flow/Makefile.flow flow/steps.mk \
+               $(filter-out flow/eco% flow/functional_eco% flow/views%,$(wildcard flow/*.tcl flow/*.py))
+ECO_INPUTS   = $(FLOW_STAMP) flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl
+VIEWS_INPUTS = $(ECO_STAMP) flow/views.mk flow/views_steps.mk flow/views_lef.tcl \
+               $(wildcard scripts/views_* tests/cases/views_* tests/cases/abstract_*) scripts/check_abstract.py
+
+.PHONY: release-1-1 release-1-2 flow-stage eco-stage views-stage
+
+flow-stage:
+	$(call staged,$(FLOW_STAMP),$(FLOW_INPUTS),$(MAKE) final && $(MAKE) gds)
+
+eco-stage: flow-stage
+	$(call staged,$(ECO_STAMP),$(ECO_INPUTS),$(MAKE) eco ECO_BUILD=$(FINAL_BUILD))
+
+views-stage: eco-stage
+	$(call staged,$(VIEWS_STAMP),$(VIEWS_INPUTS),$(MAKE) views FLOW_BUILD=$(FINAL_BUILD))
+
+release-1-1: views-stage
+
+# Release 1.2: the functional ECO on release 1.1's final database, then its
+# views. eco-source and eco-synth keep stamps of their own.
+FE_STAMP       = build/kendang_emt_fe/.stamp
+FE_VIEWS_STAMP = build/kendang_emt_fe/views/.stamp
+FE_INPUTS      = $(ECO_STAMP) build/release_1_2/.stamp build/kendang_emt_fe_synth/.stamp \
+                 $(wildcard flow/functional_eco*) flow/eco_route.tcl
+FE_VIEWS_INPUTS = $(FE_STAMP) $(filter-out $(ECO_STAMP),$(VIEWS_INPUTS))
+
+.PHONY: fe-stage fe-views-stage
+
+fe-stage: eco-stage eco-synth
+	$(call staged,$(FE_STAMP),$(FE_INPUTS),$(MAKE) fe-eco)
+
+fe-views-stage: fe-stage
+	$(call staged,$(FE_VIEWS_STAMP),$(FE_VIEWS_INPUTS),$(MAKE) views FLOW_BUILD=$(FE_BUILD))
+
+release-1-2: fe-views-stage
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
@@ -32,17 +93,18 @@ cases:
 # project's own checks. The flow's gds target leaves out 6_final.sdc, which
 # the final report writes.
 # The own checks run whatever the verdict, and either failing fails the target.
-FINAL_BUILD    = $(CURDIR)/build/kendang_emt_eco
 SIGNOFF_JOBS   = 8
 
-signoff:
-	$(MAKE) final
-	$(MAKE) gds
-	$(MAKE) eco ECO_BUILD=$(FINAL_BUILD)
-	$(MAKE) views FLOW_BUILD=$(FINAL_BUILD)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); verdict=$$?; \
-	  bash scripts/own_checks.sh $(FINAL_BUILD); own=$$?; \
-	  test $$verdict -eq 0 && test $$own -eq 0
+signoff: release-1-1 release-1-2
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	bash scripts/own_checks.sh $(FINAL_BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_12) -j $(SIGNOFF_JOBS) || status=1; \
+	bash scripts/own_checks.sh $(FE_BUILD) || status=1; \
+	exit $$status
 
 own-checks:
 	bash scripts/own_checks.sh $(FINAL_BUILD)
+
+print-%:
+	@echo $($*)
