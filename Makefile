@@ -10,7 +10,7 @@ FE_BUILD    = $(CURDIR)/build/kendang_emt_fe
 SIGNOFF_CONFIG    = signoff/kendang_emt.toml
 SIGNOFF_CONFIG_12 = signoff/kendang_emt_release_1_2.toml
 
-.PHONY: ci bench cases signoff own-checks
+.PHONY: ci bench cases signoff own-checks own-checks-12
 
 # =============================================================================
 # Verification
@@ -100,11 +100,19 @@ signoff: release-1-1 release-1-2
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	bash scripts/own_checks.sh $(FINAL_BUILD) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_12) -j $(SIGNOFF_JOBS) || status=1; \
-	bash scripts/own_checks.sh $(FE_BUILD) || status=1; \
+	$(FE_OWN_CHECKS) || status=1; \
 	exit $$status
+
+# The functional ECO kept release 1.1's tree step
+FE_OWN_CHECKS = TREE_BUILD=$(CURDIR)/build/kendang_emt RTL_DESIGN=build/release_1_2/design.json SPARES=1 \
+                SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/kendang_emt-release_1_2/parasitics \
+                bash scripts/own_checks.sh $(FE_BUILD)
 
 own-checks:
 	bash scripts/own_checks.sh $(FINAL_BUILD)
+
+own-checks-12:
+	$(FE_OWN_CHECKS)
 
 print-%:
 	@echo $($*)

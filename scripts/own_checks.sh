@@ -5,7 +5,9 @@
 
 # bash scripts/own_checks.sh [FLOW_BUILD], FLOW_BUILD defaulting to
 # build/kendang_emt. The parasitics are the flow's 6_final.spef, or else the
-# sign-off command's extraction of each corner.
+# sign-off command's extraction of each corner. For a functional ECO's build,
+# TREE_BUILD names the build whose tree step it kept, RTL_DESIGN the patched
+# design.json, and SPARES=1 adds the spare cell checks.
 set -uo pipefail
 if [ $# -gt 0 ]; then
     FLOW_BUILD=$(realpath -m "$1")
@@ -200,7 +202,7 @@ fi
 
 # The tree step ran in the flow build, which is this build without its _eco
 # suffix. A flow build without the suffix holds both databases itself.
-tree_build=${FLOW_BUILD%_eco}
+tree_build=${TREE_BUILD:-${FLOW_BUILD%_eco}}
 tree_results=$tree_build/results
 if ! missing chains_cts "$tree_results/4_cts.odb" "$tree_results/scan_chains.txt"; then
     CHAIN_DB=$tree_results/4_cts.odb CHAIN_FILE=$tree_results/scan_chains.txt \
@@ -244,8 +246,30 @@ if ! missing scan_shift_sim "$RESULTS/6_final.v" "$RESULTS/scan_chains.txt"; the
     record scan_shift_sim $?
 fi
 
-timeout "$TIME_LIMIT" python3 scripts/reset_x_sim.py --work "$OUT/reset_x_sim" > "$OUT/reset_x_sim.log" 2>&1
-record reset_x_sim $?
+rtl_design=${RTL_DESIGN:-design.json}
+if ! missing reset_x_sim "$rtl_design"; then
+    timeout "$TIME_LIMIT" python3 scripts/reset_x_sim.py --root . --design "$rtl_design" \
+        --work "$OUT/reset_x_sim" > "$OUT/reset_x_sim.log" 2>&1
+    record reset_x_sim $?
+fi
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# A copy without the group nearest the centre, and with a spare input on a
+# logic net, must fail on both
+if [ "${SPARES:-0}" = 1 ] && ! missing spares "$database"; then
+    SPARE_DB=$database timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS \
+        scripts/check_spares.tcl > "$OUT/spares.log" 2>&1
+    record spares $?
+    GOOD_DB=$database BAD_DB=$OUT/bad_spares.odb \
+        openroad -exit -no_init -threads $THREADS tests/cases/spares_bad_group.tcl > "$OUT/spares_bad_make.log" 2>&1 &&
+      ! SPARE_DB=$OUT/bad_spares.odb timeout "$TIME_LIMIT" openroad -exit -no_init -threads $THREADS \
+        scripts/check_spares.tcl > "$OUT/spares_bad.log" 2>&1 &&
+      grep -q "^FAIL  spares.reach:" "$OUT/spares_bad.log" && grep -q "^FAIL  spares.tie:" "$OUT/spares_bad.log"
+    record spares_bad $?
+fi
 
 echo "own_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

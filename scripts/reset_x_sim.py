@@ -140,10 +140,11 @@ def main():
     parser.add_argument("--root", default=str(ROOT), help="checkout holding design.json and the RTL")
     parser.add_argument("--work", default=str(ROOT / "build/reset_x_sim"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--design", help="design.json whose paths count from ROOT (default ROOT/design.json)")
     args = parser.parse_args()
 
     root = Path(args.root)
-    design_file = root / "design.json"
+    design_file = Path(args.design) if args.design else root / "design.json"
     if not design_file.is_file():
         raise ResetError(f"{design_file} not found")
     design = json.loads(design_file.read_text())
