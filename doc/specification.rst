@@ -439,8 +439,9 @@ the sample FIFO and writing the host FIFO. A delay line then counts
 ``core_clk`` edges, and the core logic and the core side of both FIFOs are
 reset on the sixteenth. The synchronizer is not released before the delay
 line has counted 18 edges, so the core logic stays in reset for at least five
-edges. The ports close on their own clock edges and stay closed until the
-sequence has run.
+edges. The copy of the core reset that closes the ports is held low with the
+synchronizer until edge 19, so the ports close on their own clock edges and
+stay closed until the sequence has run.
 
 The sequence is timed by the edges at which the synchronizer output is low,
 counted from the first edge after the assertion. The table gives the events
@@ -449,44 +450,59 @@ for a pulse of N core cycles.
 .. table:: Core reset sequence for a pulse of N cycles
 
    =============================  ==================================  ==================================
-   Event                          N of 18 or more                     N below 18
+   Event                          N of 20 or more                     N below 18
    =============================  ==================================  ==================================
    Core stopped, fail flag low    Edge 1                              Edge 1
    Ports closed                   Second or third own edge after      Second or third own edge after
-                                  the assertion                       edge 1 at the latest
+                                  the assertion                       the assertion
    Core logic and FIFO core       Edge 16                             Edge 16
    sides reset
    Synchronizer released          Edge N + 2                          Edge 20
    Ports open again               Second or third own edge after      Second or third own edge after
-                                  the release of ``core_rst_n``       edge 18
+                                  the release of ``core_rst_n``       edge 19
    Core logic released            Edge N + 3                          Edge 21
    Core logic edges in reset      N - 13                              5
    =============================  ==================================  ==================================
 
-A pulse of 18 cycles or more therefore gives exactly the sequence of release
-1.1, and a shorter pulse gives that of an 18-cycle pulse. A pulse shorter
-than a ``rec_clk`` or ``host_clk`` period can also be seen by that port's
-synchronizer on its own, before the sequence closes the port. The port then
-closes for one cycle, opens for one cycle and closes for the sequence. The
-same happens if ``core_clk`` is stopped during a pulse: the pulse closes the
-ports while it lasts, and the sequence runs and closes them again once
-``core_clk`` starts.
+A pulse of 20 cycles or more therefore gives exactly the sequence of release
+1.1. The core logic sees that sequence from 18 cycles on, and a shorter
+pulse gives it the sequence of an 18-cycle pulse. After a pulse of 18 or 19
+cycles the ports open on the second or third own edge after the later of
+edge 19 and the release. If ``core_clk`` is stopped
+when the pulse comes, the ports close on the pulse and stay closed until
+``core_clk`` runs again and the sequence has reached edge 19.
 
 An assertion during a running sequence does not restart it. The delay line
 goes on counting, and the synchronizer is released on the second edge after
-the later of the last release of ``core_rst_n`` and edge 18. The two pulses
-therefore act as one pulse from the first assertion to the last release,
-lengthened to 18 cycles if shorter.
+the later of the last release of ``core_rst_n`` and edge 18. The core logic
+therefore sees one pulse from the first assertion to the last release,
+lengthened to 18 cycles if shorter. The ports follow the second pulse through
+their synchronizers, and open again on the second or third own edge after the
+later of edge 19 and its release. A second pulse that starts after edge 19
+and is shorter than one period of the port's clock can fall between two of
+its edges, and the port then opens on the timing of the first pulse.
+
+The record port takes its first beat more than 5.6 ns after its copy of the
+core reset rises (four ``rec_clk`` edges), because its ready register is
+reset with the record side. That covers the release of the core side in
+every case above but one. A second pulse that starts in the last 0.9 ns
+before edge 21, ends after edge 22 and is shorter than one ``rec_clk``
+period can fall between two ``rec_clk`` edges. The core logic is then
+released on edge 25, while the record port, timed from edge 19, can take a
+beat up to 0.4 ns before the core side of the sample FIFO leaves reset. The
+beat is kept and read as the first of the new stream. A pulse that starts
+after edge 21 runs a new sequence.
 
 The delay line has no reset, so after power-up it holds no defined value
-until ``core_rst_n`` has been held low for 18 ``core_clk`` edges. The first
+until ``core_rst_n`` has been held low for 19 ``core_clk`` edges. The first
 core reset after power-up must run that long. Every later assertion, of any
 length, runs the whole sequence.
 
-Release 1.1 differs for pulses below 18 cycles. Its synchronizer was released
+Release 1.1 differs for pulses below 20 cycles. Its synchronizer was released
 two edges after ``core_rst_n``, so a pulse of N cycles held the core logic in
 reset for N - 13 edges, and a pulse of 13 cycles or less reset the port
-sides of both FIFOs but never their core sides.
+sides of both FIFOs but never their core sides. Its ports followed
+``core_rst_n`` alone, also when ``core_clk`` was stopped.
 
 Every clock gate is forced on while a reset that reaches its flops is
 asserted, cross-side copies included, so that synchronous resets take effect

@@ -9,7 +9,7 @@ catches runs the whole sequence of an 18-cycle pulse.
  
 -  localparam int DELAY = 16;
 +  localparam int DELAY   = 16;
-+  localparam int STRETCH = 18;
++  localparam int STRETCH = 19;
  
    logic rec_sync_n;
    logic host_sync_n;
@@ -21,7 +21,7 @@ catches runs the whole sequence of an 18-cycle pulse.
 -  logic             logic_rst_n;
 +  logic [STRETCH-1:0] delay_line;
 +  logic               logic_rst_n;
-+  logic               stretch_open;
++  logic               ports_may_open;
  
    // ---------------------------------------------------------------------------
    // Own domain synchronizers
@@ -30,38 +30,43 @@ catches runs the whole sequence of an 18-cycle pulse.
    );
  
 -  emt_reset_sync core_reset_sync (
-+  // The first stage is held low until the delay line reaches its end, so
-+  // that any pulse the synchronizer catches runs the whole sequence. A pulse
-+  // of STRETCH cycles or more sees no difference.
++  // The first stage is held low until the delay line has counted 18 edges,
++  // so that any pulse the synchronizer catches runs the whole sequence. A
++  // longer pulse sees no difference.
 +  emt_reset_sync_held core_reset_sync (
      .clk        (core_clk),
      .rst_n      (core_rst_n),
-+    .release_ok (core_sync_n | delay_line[STRETCH-1]),
++    .release_ok (core_sync_n | delay_line[STRETCH-2]),
      .rst_sync_n (core_sync_n)
    );
  
-@@ -75,16 +81,17 @@
+@@ -75,16 +81,22 @@
  
    // The core reset closes the neighbouring ports on their own clock edges,
    // so a plain two-flop synchronizer is used instead of an asynchronous
 -  // assert.
-+  // assert. stretch_open keeps them closed while a short pulse's sequence
-+  // runs, and is high again before a long pulse ends.
++  // assert. ports_may_open falls with the synchronizer and rises on edge 19
++  // of the sequence, so the ports stay closed after a short pulse, or one
++  // given while core_clk is stopped, until the sequence has run. A pulse of
++  // 20 cycles or more ends after it has risen, and the ports then follow
++  // core_rst_n as before.
++  assign ports_may_open = core_sync_n | delay_line[STRETCH-1];
++
    emt_sync core_into_rec (
      .clk (rec_clk),
 -    .d   (core_rst_n),
-+    .d   (core_rst_n & stretch_open),
++    .d   (core_rst_n & ports_may_open),
      .q   (core_copy_rec)
    );
  
    emt_sync core_into_host (
      .clk (host_clk),
 -    .d   (core_rst_n),
-+    .d   (core_rst_n & stretch_open),
++    .d   (core_rst_n & ports_may_open),
      .q   (core_copy_host)
    );
  
-@@ -140,15 +147,19 @@
+@@ -140,12 +152,12 @@
  
    // The line fills with ones while the core reset is held and clears once
    // it is released, so it needs no reset of its own. It flushes any
@@ -76,14 +81,7 @@ catches runs the whole sequence of an 18-cycle pulse.
      end
    end
  
-+  always_ff @(posedge core_clk) begin
-+    stretch_open <= core_sync_n | delay_line[STRETCH-2];
-+  end
-+
-   // asserted on the sixteenth edge, released with the synchronizer
-   always_ff @(posedge core_clk) begin
-     if (!core_sync_n && delay_line[DELAY-2]) begin
-@@ -179,3 +190,31 @@
+@@ -179,3 +191,31 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
