@@ -14,7 +14,9 @@ cases through it. The table below keeps every case that held, its severity,
 the fix now in the specification and the test or run that covers it. Bench
 runs are named by their ``+test`` argument. Rows T1 to T5 come from a review
 of the flow scripts and the project's own checks after run F3, and their
-fixes are in those scripts.
+fixes are in those scripts. Rows K1 to K5 come from a review of the release
+1.2 plan, the core reset of any length made as a functional ECO with spare
+cells.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -207,3 +209,58 @@ fixes are in those scripts.
        element by element, lockup latches included.
      - ``chains_cts`` and ``chains_final`` of the own checks, with the bad
        inputs ``chains_bad_lockup`` and ``chains_bad_order``. Runs F4 and F6.
+   * - K1
+     - The record side of the sample FIFO already leaves an ordinary core
+       reset before the core side. ``rec_side_rst_n`` rises on the second
+       ``rec_clk`` edge after the release while ``sample_read_rst_n`` rises
+       on the third ``core_clk`` edge, and only the record port's ready
+       register keeps the port closed. A property stated on the
+       controller's outputs fails on a plain 20-cycle pulse, and gating the
+       record side on the core side changes release 1.1's timing.
+     - Serious
+     - Release 1.1's release order is kept and specification 9.3 states
+       it. The no-transfer property is stated at the ports, with
+       ``emt_record_port`` and ``emt_host_port`` in the proof.
+     - Property 2 of ``tests/formal/reset_proofs.sh`` (CI), and the runs
+       ``resets_pulses`` and ``resets_overlap``.
+   * - K2
+     - The chain check counts every scan flop and requires chain lengths
+       within one. Spare flops of the scan kind sit in no chain, and a
+       patch that adds or removes several delay-line flops in one chain
+       breaks the balance.
+     - Serious
+     - Spare flops are ``DFFHQNx1``, which has no scan pins. The patch
+       adds four flops and removes none, and they are stitched into four
+       different chains of 623 flops.
+     - ``chains_final``, ``scan_shift_sim`` and ``spares`` of the own
+       checks on the functional ECO's database.
+   * - K3
+     - The frozen ``clock_tree`` item counts every cell with a clock pin as
+       a sink, tied or not, so the spare flops read as added sinks.
+     - Minor
+     - ``spare*`` is listed under ``except`` in the functional ECO's
+       sign-off configuration, with its reason.
+     - ``frozen`` of ``signoff/kendang_emt_release_1_2.toml``.
+   * - K4
+     - ``cells_added`` and ``nets_rerouted`` cannot be held to the patch's
+       and the spares' counts. The same ECO repairs setup, hold and slew,
+       every ECO round routes the 56 clock nets with a non-default rule
+       again, and the router rips up neighbours.
+     - Minor
+     - Both are maxima derived from the patch, the spares, their tie cells,
+       the clock nets and stated allowances.
+     - Goals of ``signoff/kendang_emt_release_1_2.toml``, derived in the
+       functional ECO's run record.
+   * - K5
+     - Thirteen new cases cannot each be a run, a packed run that stops at
+       its first failure shows one case on release 1.1, and pulses of 17
+       and 19 cycles reset the core logic for 4 and 6 edges on release 1.1,
+       so not every short pulse fails there.
+     - Minor
+     - Two runs report every case before their verdict. A ``[[fault]]``
+       entry restores release 1.1's controller and must fail the pulse
+       run, and the run record lists the lengths that fail on release 1.1
+       with the reason.
+     - ``resets_pulses`` and ``resets_overlap``, and the fault
+       ``eco/faults/release_1_1_reset.patch`` of
+       ``signoff/kendang_emt_release_1_2.toml``.

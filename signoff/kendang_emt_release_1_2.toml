@@ -19,9 +19,18 @@ gds   = "build/$flow/results/6_final.gds"
 # Crossings
 # =============================================================================
 
-# The stretch joins the raw core reset ahead of the port synchronizers, so
-# that a short pulse keeps the ports closed while its sequence runs
+# The ports' copy of the core reset is held low with the core synchronizer
+# until edge 19 of the sequence. The OR of the synchronizer and the delay
+# line's last flop changes one input at a time (the line fills while the
+# synchronizer is low and clears only once it is high), so it cannot glitch.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["reset_ctrl.stretch_open"]
-reason = "core_clk register into the two-flop emt_sync of rec_clk and host_clk, beside core_rst_n; it falls only while the synchronizer is held and rises one edge before the delay line ends"
+scheme   = "synchroniser"
+from     = ["core_rst_n"]
+gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
+reason   = "two-flop emt_sync in rec_clk and in host_clk, held closed by the core reset sequence until edge 19"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
+gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
+reason   = "the core reset sequence's hold on the ports' copy, one input changing at a time, through the two-flop emt_sync of rec_clk and host_clk"

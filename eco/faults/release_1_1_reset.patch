@@ -1,0 +1,115 @@
+deliberate test bug
+Restores release 1.1's reset controller in the patched copy, whose short core reset pulses never reset the core side.
+
+--- a/build/release_1_2/rtl/emt_reset_ctrl.sv
++++ b/build/release_1_2/rtl/emt_reset_ctrl.sv
+@@ -30,8 +30,7 @@
+   output logic host_side_rst_n
+ );
+ 
+-  localparam int DELAY   = 16;
+-  localparam int STRETCH = 19;
++  localparam int DELAY = 16;
+ 
+   logic rec_sync_n;
+   logic host_sync_n;
+@@ -45,9 +44,8 @@
+   logic rec_copy_clean;
+   logic host_copy_clean;
+ 
+-  logic [STRETCH-1:0] delay_line;
+-  logic               logic_rst_n;
+-  logic               ports_may_open;
++  logic [DELAY-2:0] delay_line;
++  logic             logic_rst_n;
+ 
+   // ---------------------------------------------------------------------------
+   // Own domain synchronizers
+@@ -59,13 +57,9 @@
+     .rst_sync_n (rec_sync_n)
+   );
+ 
+-  // The first stage is held low until the delay line has counted 18 edges,
+-  // so that any pulse the synchronizer catches runs the whole sequence. A
+-  // longer pulse sees no difference.
+-  emt_reset_sync_held core_reset_sync (
++  emt_reset_sync core_reset_sync (
+     .clk        (core_clk),
+     .rst_n      (core_rst_n),
+-    .release_ok (core_sync_n | delay_line[STRETCH-2]),
+     .rst_sync_n (core_sync_n)
+   );
+ 
+@@ -81,22 +75,16 @@
+ 
+   // The core reset closes the neighbouring ports on their own clock edges,
+   // so a plain two-flop synchronizer is used instead of an asynchronous
+-  // assert. ports_may_open falls with the synchronizer and rises on edge 19
+-  // of the sequence, so the ports stay closed after a short pulse, or one
+-  // given while core_clk is stopped, until the sequence has run. A pulse of
+-  // 20 cycles or more ends after it has risen, and the ports then follow
+-  // core_rst_n as before.
+-  assign ports_may_open = core_sync_n | delay_line[STRETCH-1];
+-
++  // assert.
+   emt_sync core_into_rec (
+     .clk (rec_clk),
+-    .d   (core_rst_n & ports_may_open),
++    .d   (core_rst_n),
+     .q   (core_copy_rec)
+   );
+ 
+   emt_sync core_into_host (
+     .clk (host_clk),
+-    .d   (core_rst_n & ports_may_open),
++    .d   (core_rst_n),
+     .q   (core_copy_host)
+   );
+ 
+@@ -152,12 +140,12 @@
+ 
+   // The line fills with ones while the core reset is held and clears once
+   // it is released, so it needs no reset of its own. It flushes any
+-  // power-up state in STRETCH cycles of reset.
++  // power-up state within the minimum core reset length.
+   always_ff @(posedge core_clk) begin
+     if (core_sync_n) begin
+       delay_line <= '0;
+     end else begin
+-      delay_line <= {delay_line[STRETCH-2:0], 1'b1};
++      delay_line <= {delay_line[DELAY-3:0], 1'b1};
+     end
+   end
+ 
+@@ -191,31 +179,3 @@
+   assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
+ 
+ endmodule
+-
+-// =============================================================================
+-// emt_reset_sync_held : reset synchronizer with a held release
+-// =============================================================================
+-
+-module emt_reset_sync_held (
+-  input  logic clk,
+-  input  logic rst_n,
+-  input  logic release_ok,
+-  output logic rst_sync_n
+-);
+-
+-  logic stage1;
+-  logic stage2;
+-
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      stage1 <= 1'b0;
+-      stage2 <= 1'b0;
+-    end else begin
+-      stage1 <= release_ok;
+-      stage2 <= stage1;
+-    end
+-  end
+-
+-  assign rst_sync_n = stage2;
+-
+-endmodule
