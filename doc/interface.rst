@@ -296,11 +296,11 @@ to their own clock.
 From release 1.2, ``core_rst_n`` may be a pulse of any length, shorter than a
 ``core_clk`` period included, and ``core_clk`` may be stopped while it is
 asserted, once the first reset after power-up has held it low for 19
-``core_clk`` cycles. A pulse shorter than 18 cycles runs the sequence of an
-18-cycle pulse, and an assertion during a running sequence lengthens it. The
+``core_clk`` cycles. A pulse shorter than 17 cycles runs the sequence of a
+17-cycle pulse, and an assertion during a running sequence lengthens it or,
+in its last cycle, starts a new one. The
 ports stay closed until the sequence has run. The specification, section
-9.3.1, gives the sequence and the one case in which the record port can take
-a beat before the core side is released.
+9.3.1, gives the sequence.
 
 Release 1.1 required ``core_rst_n`` to be held low for at least 20
 ``core_clk`` cycles.

@@ -438,10 +438,10 @@ sequence below. The synchronizer asserts at once and the core stops reading
 the sample FIFO and writing the host FIFO. A delay line then counts
 ``core_clk`` edges, and the core logic and the core side of both FIFOs are
 reset on the sixteenth. The synchronizer is not released before the delay
-line has counted 18 edges, so the core logic stays in reset for at least five
-edges. The copy of the core reset that closes the ports is held low with the
-synchronizer until edge 19, so the ports close on their own clock edges and
-stay closed until the sequence has run.
+line has counted 17 edges, so the core logic stays in reset for at least four
+edges. The ports' copy of the core reset is held low with the synchronizer
+until edge 19, so the ports close on their own clock edges and stay closed
+until the sequence has run.
 
 The sequence is timed by the edges at which the synchronizer output is low,
 counted from the first edge after the assertion. The table gives the events
@@ -450,48 +450,56 @@ for a pulse of N core cycles.
 .. table:: Core reset sequence for a pulse of N cycles
 
    =============================  ==================================  ==================================
-   Event                          N of 20 or more                     N below 18
+   Event                          N of 20 or more                     N below 17
    =============================  ==================================  ==================================
    Core stopped, fail flag low    Edge 1                              Edge 1
    Ports closed                   Second or third own edge after      Second or third own edge after
                                   the assertion                       the assertion
    Core logic and FIFO core       Edge 16                             Edge 16
    sides reset
-   Synchronizer released          Edge N + 2                          Edge 20
+   Synchronizer released          Edge N + 2                          Edge 19
    Ports open again               Second or third own edge after      Second or third own edge after
                                   the release of ``core_rst_n``       edge 19
-   Core logic released            Edge N + 3                          Edge 21
-   Core logic edges in reset      N - 13                              5
+   Core logic released            Edge N + 3                          Edge 20
+   Core logic edges in reset      N - 13                              4
    =============================  ==================================  ==================================
 
 A pulse of 20 cycles or more therefore gives exactly the sequence of release
-1.1. The core logic sees that sequence from 18 cycles on, and a shorter
-pulse gives it the sequence of an 18-cycle pulse. After a pulse of 18 or 19
+1.1. The core logic sees that sequence from 17 cycles on, and a shorter
+pulse gives it the sequence of a 17-cycle pulse. After a pulse of 17 to 19
 cycles the ports open on the second or third own edge after the later of
-edge 19 and the release. If ``core_clk`` is stopped
-when the pulse comes, the ports close on the pulse and stay closed until
-``core_clk`` runs again and the sequence has reached edge 19.
+edge 19 and the release. If ``core_clk`` is stopped when the pulse comes, the
+ports close on the pulse and stay closed until ``core_clk`` runs again and
+the sequence has reached edge 19.
 
-An assertion during a running sequence does not restart it. The delay line
-goes on counting, and the synchronizer is released on the second edge after
-the later of the last release of ``core_rst_n`` and edge 18. The core logic
-therefore sees one pulse from the first assertion to the last release,
-lengthened to 18 cycles if shorter. The ports follow the second pulse through
-their synchronizers, and open again on the second or third own edge after the
-later of edge 19 and its release. A second pulse that starts after edge 19
-and is shorter than one period of the port's clock can fall between two of
-its edges, and the port then opens on the timing of the first pulse.
+From the synchronizer's release to the edge that releases the core logic,
+one ``core_clk`` cycle, the release is committed. An assertion in that cycle
+does not clear the synchronizer. If ``core_rst_n`` is still low on the edge
+that releases the core logic, the synchronizer falls on the next edge and a
+new sequence starts. A pulse that ends within the committed cycle is passed
+over by the core and by the ports alike. The ports stay open through the
+committed cycle and close on their own edges when the new sequence starts.
+Beats and words taken meanwhile reach a FIFO whose core side is out of
+reset, and the new sequence resets both its sides.
 
-The record port takes its first beat more than 5.6 ns after its copy of the
-core reset rises (four ``rec_clk`` edges), because its ready register is
-reset with the record side. That covers the release of the core side in
-every case above but one. A second pulse that starts in the last 0.9 ns
-before edge 21, ends after edge 22 and is shorter than one ``rec_clk``
-period can fall between two ``rec_clk`` edges. The core logic is then
-released on edge 25, while the record port, timed from edge 19, can take a
-beat up to 0.4 ns before the core side of the sample FIFO leaves reset. The
-beat is kept and read as the first of the new stream. A pulse that starts
-after edge 21 runs a new sequence.
+An assertion before the release is committed extends the sequence. The
+delay line goes on counting, and the synchronizer is released on the second
+edge after the later of the last release of ``core_rst_n`` and edge 17. The
+core logic therefore sees one pulse from the first assertion to the last
+release, lengthened to 17 cycles if shorter. The ports follow the second
+pulse through their synchronizers and open on the second or third own edge
+after the later of edge 19 and its release. A second pulse shorter than one
+period of the port's clock can fall between two of its edges. The port then
+opens on the timing of the first pulse. The record port takes its first beat
+more than 5.6 ns (four ``rec_clk`` edges) after its copy of the core reset
+rises, and the host FIFO is empty until the core writes it, so the ports
+still open after the core side is released in all but one case. After a
+pulse of 19 cycles or more, the ports follow its release at once, while the
+core learns of it two edges later. A second pulse in those two edges that is
+shorter than one ``rec_clk`` period and falls between two of its edges moves
+the core release by up to three edges, and the record port can then take a
+beat up to 0.4 ns before the core side of the sample FIFO leaves reset. That
+beat is kept and read as the first beat of the new stream.
 
 The delay line has no reset, so after power-up it holds no defined value
 until ``core_rst_n`` has been held low for 19 ``core_clk`` edges. The first
@@ -502,7 +510,11 @@ Release 1.1 differs for pulses below 20 cycles. Its synchronizer was released
 two edges after ``core_rst_n``, so a pulse of N cycles held the core logic in
 reset for N - 13 edges, and a pulse of 13 cycles or less reset the port
 sides of both FIFOs but never their core sides. Its ports followed
-``core_rst_n`` alone, also when ``core_clk`` was stopped.
+``core_rst_n`` alone, also when ``core_clk`` was stopped. An assertion within
+two cycles after a release of ``core_rst_n`` cleared the synchronizer at once
+in release 1.1, where release 1.2 samples it in the committed cycle, so
+release 1.2 equals release 1.1 for pulses of 20 cycles or more that come at
+least three cycles apart.
 
 Every clock gate is forced on while a reset that reaches its flops is
 asserted, cross-side copies included, so that synchronous resets take effect

@@ -1,5 +1,5 @@
 Release 1.2 core reset: any assertion that the core reset synchronizer
-catches runs the whole sequence of an 18-cycle pulse.
+catches runs the whole sequence of a 17-cycle pulse.
 
 --- a/rtl/emt_reset_ctrl.sv
 +++ b/rtl/emt_reset_ctrl.sv
@@ -13,7 +13,7 @@ catches runs the whole sequence of an 18-cycle pulse.
  
    logic rec_sync_n;
    logic host_sync_n;
-@@ -44,8 +45,9 @@
+@@ -44,8 +45,11 @@
    logic rec_copy_clean;
    logic host_copy_clean;
  
@@ -21,26 +21,34 @@ catches runs the whole sequence of an 18-cycle pulse.
 -  logic             logic_rst_n;
 +  logic [STRETCH-1:0] delay_line;
 +  logic               logic_rst_n;
++  logic               release_committed;
 +  logic               ports_may_open;
++  logic               port_copy_d;
  
    // ---------------------------------------------------------------------------
    // Own domain synchronizers
-@@ -57,9 +59,13 @@
+@@ -57,9 +61,19 @@
      .rst_sync_n (rec_sync_n)
    );
  
 -  emt_reset_sync core_reset_sync (
-+  // The first stage is held low until the delay line has counted 18 edges,
++  // The first stage is held low until the delay line has counted 17 edges,
 +  // so that any pulse the synchronizer catches runs the whole sequence. A
-+  // longer pulse sees no difference.
++  // longer pulse sees no difference. Between the synchronizer's release and
++  // the edge that releases the core logic, a new assertion is sampled
++  // instead of clearing the synchronizer, so that it starts a new sequence
++  // after this one and never moves a release that the ports already follow.
++  assign release_committed = core_sync_n & delay_line[DELAY];
++
 +  emt_reset_sync_held core_reset_sync (
      .clk        (core_clk),
      .rst_n      (core_rst_n),
-+    .release_ok (core_sync_n | delay_line[STRETCH-2]),
++    .committed  (release_committed),
++    .release_ok (core_sync_n | delay_line[DELAY]),
      .rst_sync_n (core_sync_n)
    );
  
-@@ -75,16 +81,22 @@
+@@ -75,16 +89,24 @@
  
    // The core reset closes the neighbouring ports on their own clock edges,
    // so a plain two-flop synchronizer is used instead of an asynchronous
@@ -49,24 +57,26 @@ catches runs the whole sequence of an 18-cycle pulse.
 +  // of the sequence, so the ports stay closed after a short pulse, or one
 +  // given while core_clk is stopped, until the sequence has run. A pulse of
 +  // 20 cycles or more ends after it has risen, and the ports then follow
-+  // core_rst_n as before.
++  // core_rst_n as before. Like the core, the ports pass over an assertion
++  // while the release is committed.
 +  assign ports_may_open = core_sync_n | delay_line[STRETCH-1];
++  assign port_copy_d    = ports_may_open & (core_rst_n | release_committed);
 +
    emt_sync core_into_rec (
      .clk (rec_clk),
 -    .d   (core_rst_n),
-+    .d   (core_rst_n & ports_may_open),
++    .d   (port_copy_d),
      .q   (core_copy_rec)
    );
  
    emt_sync core_into_host (
      .clk (host_clk),
 -    .d   (core_rst_n),
-+    .d   (core_rst_n & ports_may_open),
++    .d   (port_copy_d),
      .q   (core_copy_host)
    );
  
-@@ -140,12 +152,12 @@
+@@ -140,12 +162,12 @@
  
    // The line fills with ones while the core reset is held and clears once
    // it is released, so it needs no reset of its own. It flushes any
@@ -81,7 +91,7 @@ catches runs the whole sequence of an 18-cycle pulse.
      end
    end
  
-@@ -179,3 +191,31 @@
+@@ -179,3 +201,36 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
@@ -93,19 +103,24 @@ catches runs the whole sequence of an 18-cycle pulse.
 +module emt_reset_sync_held (
 +  input  logic clk,
 +  input  logic rst_n,
++  input  logic committed,
 +  input  logic release_ok,
 +  output logic rst_sync_n
 +);
 +
 +  logic stage1;
 +  logic stage2;
++  logic clear_n;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  // While committed, the reset is sampled by the first stage instead
++  assign clear_n = rst_n | committed;
++
++  always_ff @(posedge clk or negedge clear_n) begin
++    if (!clear_n) begin
 +      stage1 <= 1'b0;
 +      stage2 <= 1'b0;
 +    end else begin
-+      stage1 <= release_ok;
++      stage1 <= release_ok & rst_n;
 +      stage2 <= stage1;
 +    end
 +  end
