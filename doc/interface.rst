@@ -295,8 +295,9 @@ to their own clock.
 
 From release 1.2, ``core_rst_n`` may be a pulse of any length, shorter than a
 ``core_clk`` period included, and ``core_clk`` may be stopped while it is
-asserted, once the first reset after power-up has held it low for 19
-``core_clk`` cycles. A pulse shorter than 17 cycles runs the sequence of a
+asserted, once the first reset after power-up has held it low for 21
+``core_clk`` cycles. Each release must last at least two ``core_clk``
+cycles, so that the core takes every release that the ports follow. A pulse shorter than 17 cycles runs the sequence of a
 17-cycle pulse, and an assertion during a running sequence lengthens it or,
 in its last cycle, starts a new one. The
 ports stay closed until the sequence has run. The specification, section

@@ -473,7 +473,10 @@ ports close on the pulse and stay closed until ``core_clk`` runs again and
 the sequence has reached edge 19.
 
 From the synchronizer's release to the edge that releases the core logic,
-one ``core_clk`` cycle, the release is committed. An assertion in that cycle
+one ``core_clk`` cycle, the release is committed. The committed cycle is
+found from a plain two-flop copy of ``core_rst_n`` in ``core_clk``, which
+rises with the synchronizer after a release but is not cleared by a new
+assertion. An assertion in that cycle
 does not clear the synchronizer. If ``core_rst_n`` is still low on the edge
 that releases the core logic, the synchronizer falls on the next edge and a
 new sequence starts. A pulse that ends within the committed cycle is passed
@@ -501,8 +504,19 @@ the core release by up to three edges, and the record port can then take a
 beat up to 0.4 ns before the core side of the sample FIFO leaves reset. That
 beat is kept and read as the first beat of the new stream.
 
+That case is one of a general rule. The ports follow every release of
+``core_rst_n`` that their synchronizers sample, while the core takes a
+release only once its synchronizer has held it for two edges. A release
+shorter than two ``core_clk`` cycles can therefore open a port while the
+core stays in reset, and a train of such releases can let the record port
+take a beat, or the host port send a word, with the core side of its FIFO
+in reset. Each release of ``core_rst_n`` must therefore last at least two
+``core_clk`` cycles. Only the length of the assertions is free.
+
 The delay line has no reset, so after power-up it holds no defined value
-until ``core_rst_n`` has been held low for 19 ``core_clk`` edges. The first
+until ``core_rst_n`` has been held low for 21 ``core_clk`` edges, which
+includes two edges in which a committed cycle left by the power-up state can
+hold off the synchronizer. The first
 core reset after power-up must run that long. Every later assertion, of any
 length, runs the whole sequence.
 

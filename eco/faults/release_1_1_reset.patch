@@ -13,12 +13,13 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
  
    logic rec_sync_n;
    logic host_sync_n;
-@@ -45,11 +44,8 @@
+@@ -45,12 +44,8 @@
    logic rec_copy_clean;
    logic host_copy_clean;
  
 -  logic [STRETCH-1:0] delay_line;
 -  logic               logic_rst_n;
+-  logic               core_rst_seen;
 -  logic               release_committed;
 -  logic               ports_may_open;
 -  logic               port_copy_d;
@@ -27,7 +28,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
  
    // ---------------------------------------------------------------------------
    // Own domain synchronizers
-@@ -61,19 +57,9 @@
+@@ -62,27 +57,9 @@
      .rst_sync_n (rec_sync_n)
    );
  
@@ -37,7 +38,15 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
 -  // the edge that releases the core logic, a new assertion is sampled
 -  // instead of clearing the synchronizer, so that it starts a new sequence
 -  // after this one and never moves a release that the ports already follow.
--  assign release_committed = core_sync_n & delay_line[DELAY];
+-  // The committed cycle is found from a plain synchronized copy of
+-  // core_rst_n, since the synchronizer's own output would gate its clear.
+-  emt_sync core_release_seen (
+-    .clk (core_clk),
+-    .d   (core_rst_n),
+-    .q   (core_rst_seen)
+-  );
+-
+-  assign release_committed = core_rst_seen & delay_line[STRETCH-1];
 -
 -  emt_reset_sync_held core_reset_sync (
 +  emt_reset_sync core_reset_sync (
@@ -48,7 +57,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .rst_sync_n (core_sync_n)
    );
  
-@@ -89,24 +75,16 @@
+@@ -98,24 +75,16 @@
  
    // The core reset closes the neighbouring ports on their own clock edges,
    // so a plain two-flop synchronizer is used instead of an asynchronous
@@ -76,7 +85,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .q   (core_copy_host)
    );
  
-@@ -162,12 +140,12 @@
+@@ -171,12 +140,12 @@
  
    // The line fills with ones while the core reset is held and clears once
    // it is released, so it needs no reset of its own. It flushes any
@@ -91,7 +100,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      end
    end
  
-@@ -201,36 +179,3 @@
+@@ -210,36 +179,3 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
