@@ -118,10 +118,13 @@ registers (section 5), which the sign-off command gives as 264.0, 152.8 and
 (260.8, 151.5 and 85.3 ps in F3).
 
 Each reset may be asserted at any time, with its clock running or stopped.
-``core_rst_n`` must stay low for at least 20 ``core_clk`` cycles, because the
-core logic is reset 16 cycles after it asserts (interface document, section
-5). ``rec_rst_n`` and ``host_rst_n`` must stay low for at least three cycles
-of their own clock. The resets need no order at the top: each asserts its
+From release 1.2, ``core_rst_n`` may be asserted for any length, and any
+pulse that the core reset synchronizer catches runs the whole core reset
+sequence (specification, section 9.3.1). The first reset after power-up must
+hold ``core_rst_n`` low for at least 21 ``core_clk`` cycles, and each release
+must last at least two ``core_clk`` cycles. Release 1.1 needed ``core_rst_n``
+low for at least 20 ``core_clk`` cycles. ``rec_rst_n`` and ``host_rst_n`` must
+stay low for at least three cycles of their own clock. The resets need no order at the top: each asserts its
 domain at once, and the block releases the port sides only after the core
 side has left reset, through two-flop synchronizers in the port clocks.
 

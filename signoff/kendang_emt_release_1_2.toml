@@ -34,3 +34,13 @@ scheme   = "synchroniser"
 from     = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
 gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
 reason   = "the core reset sequence's hold on the ports' copy, one input changing at a time, through the two-flop emt_sync of rec_clk and host_clk"
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# Release 1.1's controller in the patched copy: short pulses never reset the
+# core side, and its ports follow core_rst_n alone
+[[fault]]
+patch = "eco/faults/release_1_1_reset.patch"
+fails = "bench:run/test=resets_pulses"

@@ -57,7 +57,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .rst_sync_n (core_sync_n)
    );
  
-@@ -98,24 +75,16 @@
+@@ -98,25 +75,16 @@
  
    // The core reset closes the neighbouring ports on their own clock edges,
    // so a plain two-flop synchronizer is used instead of an asynchronous
@@ -66,9 +66,10 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
 -  // given while core_clk is stopped, until the sequence has run. A pulse of
 -  // 20 cycles or more ends after it has risen, and the ports then follow
 -  // core_rst_n as before. Like the core, the ports pass over an assertion
--  // while the release is committed.
+-  // while the release is committed, but not one that cleared the
+-  // synchronizer just before.
 -  assign ports_may_open = core_sync_n | delay_line[STRETCH-1];
--  assign port_copy_d    = ports_may_open & (core_rst_n | release_committed);
+-  assign port_copy_d    = ports_may_open & (core_rst_n | (release_committed & core_sync_n));
 -
 +  // assert.
    emt_sync core_into_rec (
@@ -85,7 +86,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .q   (core_copy_host)
    );
  
-@@ -171,12 +140,12 @@
+@@ -172,12 +140,12 @@
  
    // The line fills with ones while the core reset is held and clears once
    // it is released, so it needs no reset of its own. It flushes any
@@ -100,7 +101,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      end
    end
  
-@@ -210,36 +179,3 @@
+@@ -211,36 +179,3 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
