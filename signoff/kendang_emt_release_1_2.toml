@@ -20,20 +20,21 @@ gds   = "build/$flow/results/6_final.gds"
 # =============================================================================
 
 # The ports' copy of the core reset is held low with the core synchronizer
-# until edge 19 of the sequence. The OR of the synchronizer and the delay
-# line's last flop changes one input at a time (the line fills while the
-# synchronizer is low and clears only once it is high), so it cannot glitch.
+# until edge 19 of the sequence, and held high through the committed cycle.
+# Its core_clk inputs change one at a time: the line fills while the
+# synchronizer is low and clears only once it is high, and the committed
+# term rises and falls with the line's last flop or with core_rst_n.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["core_rst_n"]
-gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
+gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]", "reset_ctrl.core_release_seen.q"]
 reason   = "two-flop emt_sync in rec_clk and in host_clk, held closed by the core reset sequence until edge 19"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
-gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]"]
-reason   = "the core reset sequence's hold on the ports' copy, one input changing at a time, through the two-flop emt_sync of rec_clk and host_clk"
+from     = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]", "reset_ctrl.core_release_seen.q"]
+gated_by = ["reset_ctrl.core_reset_sync.rst_sync_n", "reset_ctrl.delay_line[18]", "reset_ctrl.core_release_seen.q"]
+reason   = "the core reset sequence's hold on the ports' copy and its committed cycle, one input changing at a time, through the two-flop emt_sync of rec_clk and host_clk"
 
 # =============================================================================
 # Faults
