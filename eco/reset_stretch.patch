@@ -101,7 +101,7 @@ catches runs the whole sequence of a 17-cycle pulse.
      end
    end
  
-@@ -179,3 +211,36 @@
+@@ -179,3 +211,38 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
@@ -122,7 +122,9 @@ catches runs the whole sequence of a 17-cycle pulse.
 +  logic stage2;
 +  logic clear_n;
 +
-+  // While committed, the reset is sampled by the first stage instead
++  // While committed, the reset is sampled by the first stage instead. A
++  // sampled assertion keeps the first stage low until the output has
++  // fallen, so that it always starts a new sequence.
 +  assign clear_n = rst_n | committed;
 +
 +  always_ff @(posedge clk or negedge clear_n) begin
@@ -130,7 +132,7 @@ catches runs the whole sequence of a 17-cycle pulse.
 +      stage1 <= 1'b0;
 +      stage2 <= 1'b0;
 +    end else begin
-+      stage1 <= release_ok & rst_n;
++      stage1 <= release_ok & rst_n & (stage1 | ~stage2);
 +      stage2 <= stage1;
 +    end
 +  end
