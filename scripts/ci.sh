@@ -31,6 +31,14 @@ signoff run signoff/kendang_emt.toml --only lock,design,bench,mutants,coverage \
     --out "$OUT/function" -j 6 > "$OUT/function.log" 2>&1 &
 function_job=$!
 
+# Release 1.2's patched copy and its function checks
+make eco-source > "$OUT/eco_source.log" 2>&1
+record eco_source $?
+
+signoff run signoff/kendang_emt_release_1_2.toml --only lock,design,bench,mutants,coverage \
+    --out "$OUT/function_12" -j 4 > "$OUT/function_12.log" 2>&1 &
+function_12_job=$!
+
 # Flow through global placement, then the floorplan and scan check
 make ci-place FLOW_THREADS=8 FLOW_BUILD="$PWD/$OUT/flow" > "$OUT/place.log" 2>&1
 record place $?
@@ -90,10 +98,17 @@ record formal_bad $?
 bash tests/formal/mutant_equiv.sh "$PWD/$OUT/mutant_equiv" > "$OUT/mutant_equiv.log" 2>&1
 record mutant_equiv $?
 
+# Proofs of release 1.2's reset sequence, each with bad inputs that must fail
+bash tests/formal/reset_proofs.sh "$PWD/$OUT/reset_proofs" > "$OUT/reset_proofs.log" 2>&1
+record reset_proofs $?
+
 wait "$function_job"
 record function $?
 
-tail -n 25 "$OUT/function.log" "$OUT/early.log"
+wait "$function_12_job"
+record function_12 $?
+
+tail -n 25 "$OUT/function.log" "$OUT/function_12.log" "$OUT/early.log"
 
 for name in "${failures[@]}"; do
     echo "---- $name"

@@ -3,8 +3,8 @@
 # =============================================================================
 
 # k-induction on staged_reset_miter.sv, with the logic reset held for at
-# least two edges. The task bad drops that rule, and must fail on a reset of
-# one edge.
+# least two edges, which rests on the hold task of reset_sequence.sby. The
+# task bad drops that rule, and must fail on a reset of one edge.
 
 [tasks]
 proof

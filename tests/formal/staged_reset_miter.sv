@@ -12,8 +12,8 @@
 // valid bit has lost its reset, side by side behind one hit counter. All
 // inputs are shared and free, change on core clock edges only, and keep
 // the logic reset for at least two edges once it asserts. The reset
-// controller gives at least six, because core_rst_n is held for at least 20
-// core cycles and the logic reset follows 16 cycles after it asserts.
+// controller holds it for at least four, for core resets of any length
+// after the first, as the hold task of reset_sequence.sby proves.
 module staged_reset_miter #(
   parameter bit RESET_RULE = 1'b1
 ) (
