@@ -39,6 +39,10 @@ signoff run signoff/kendang_emt_release_1_2.toml --only lock,design,bench,mutant
     --out "$OUT/function_12" -j 4 > "$OUT/function_12.log" 2>&1 &
 function_12_job=$!
 
+# Proofs of release 1.2's reset sequence, each with bad inputs that must fail
+bash tests/formal/reset_proofs.sh "$PWD/$OUT/reset_proofs" > "$OUT/reset_proofs.log" 2>&1 &
+reset_proofs_job=$!
+
 # Flow through global placement, then the floorplan and scan check
 make ci-place FLOW_THREADS=8 FLOW_BUILD="$PWD/$OUT/flow" > "$OUT/place.log" 2>&1
 record place $?
@@ -98,15 +102,14 @@ record formal_bad $?
 bash tests/formal/mutant_equiv.sh "$PWD/$OUT/mutant_equiv" > "$OUT/mutant_equiv.log" 2>&1
 record mutant_equiv $?
 
-# Proofs of release 1.2's reset sequence, each with bad inputs that must fail
-bash tests/formal/reset_proofs.sh "$PWD/$OUT/reset_proofs" > "$OUT/reset_proofs.log" 2>&1
-record reset_proofs $?
-
 wait "$function_job"
 record function $?
 
 wait "$function_12_job"
 record function_12 $?
+
+wait "$reset_proofs_job"
+record reset_proofs $?
 
 tail -n 25 "$OUT/function.log" "$OUT/function_12.log" "$OUT/early.log"
 
