@@ -83,7 +83,8 @@ tasks=(
 # Four tasks at a time, each with its own time limit. Each task has its own
 # folder, given with -d, so that the tasks of one file keep separate status
 # databases. The record task of reset_ports.sby takes 160 s on a quiet
-# machine and up to 380 s on a loaded one, so the limit is 600 s.
+# machine, 380 s at a load of 15 and over 600 s beside the rest of CI, so
+# the limit is 1500 s.
 for entry in "${tasks[@]}"; do
     read -r file task want <<< "$entry"
     while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
@@ -92,7 +93,7 @@ for entry in "${tasks[@]}"; do
     (
         start=$SECONDS
         rc=0
-        cd "$work" && timeout 600 sby -f -d "${file}_$task" "$file.sby" "$task" > "${file}_$task.log" 2>&1 || rc=$?
+        cd "$work" && timeout 1500 sby -f -d "${file}_$task" "$file.sby" "$task" > "${file}_$task.log" 2>&1 || rc=$?
         echo "$rc $((SECONDS - start))" > "$work/${file}_$task.run"
     ) &
 done
