@@ -16,6 +16,49 @@ odb   = "build/$flow/results/6_final.odb"
 gds   = "build/$flow/results/6_final.gds"
 
 # =============================================================================
+# Frozen layout
+# =============================================================================
+
+# Release 1.1's final database is the start. Under except, by cause:
+#   eco_reset_*                         cone cells of the patch
+#   reset_ctrl.core_release_seen*       two synchronizer flops the patch adds
+#   reset_ctrl.delay_line*15* to *18*   four delay-line scan flops the patch adds
+#   place9418, place9419                buffers of core_rst_n left driving
+#                                       nothing once the patch rewired the
+#                                       port copies' inputs
+#   reset_ctrl.core_reset_sync.stage1*__10
+#                                       the TIEHI of the first stage's old
+#                                       constant input
+#   spare*                              spare cells and their ties; the tied
+#                                       spare flops count as clock sinks
+[frozen]
+start  = "build/kendang_emt_eco/results/6_final.odb"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["eco_reset_*", "reset_ctrl.core_release_seen*", "reset_ctrl.delay_line*15*",
+          "reset_ctrl.delay_line*16*", "reset_ctrl.delay_line*17*", "reset_ctrl.delay_line*18*",
+          "place9418", "place9419", "reset_ctrl.core_reset_sync.stage1*__10", "spare*"]
+reason = "the functional ECO of release 1.2 adds and removes only the patch's cells, which the run record lists, and spare cells whose flops are tied clock sinks"
+
+# No start cell may move
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Added cells: the patch's 14 cone cells and 6 registers, 52 spare groups of
+# 14 cells and their 52 ties, and 100 for setup, hold and slew repair (F6's
+# timing ECO added 18)
+[[goal]]
+figure = "cells_added"
+max    = 900
+
+# Rerouted nets: about 25 of the patch, 52 spare tie nets, the 56 clock nets
+# with the tree's non-default rule, 2 clock leaves with new sinks, about 2 for
+# each repair cell, and 200 neighbours that the router rips up
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
+
+# =============================================================================
 # Crossings
 # =============================================================================
 

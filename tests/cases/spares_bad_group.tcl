@@ -28,8 +28,21 @@ if {$nearest eq ""} {
   error "spares_bad_group: no spare cells in $::env(GOOD_DB)"
 }
 
+# Spares and their tie nets are dont_touch, which the database enforces on
+# destroy and connect
+proc release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[string match "spare_${nearest}_*" [$inst getName]]} {
+    release $inst
     odb::dbInst_destroy $inst
   }
 }
@@ -44,8 +57,10 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   if {[string match spare_*_nand_* [$inst getName]]} {
     set pin [$inst findITerm A]
+    release $inst
     $pin disconnect
     $pin connect $logic_net
+    $inst setDoNotTouch 1
     puts "spares_bad_group: [$inst getName]/A moved to [$logic_net getName]"
     break
   }
