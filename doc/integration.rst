@@ -205,6 +205,100 @@ inverts at every flop, and the chain files under the build folder give each
 element's inversion. In shift mode every macro is disabled by ``scan_mode``.
 The macros are not tested through the chains.
 
+In release 1.2 the functional ECO adds four delay-line flops of the core
+reset controller, each after the nearest core flop of its own chain, so
+chains 0, 1, 3, 4 and 5 hold 624 flops and chains 2, 6 and 7 hold 623 (run
+E2). The chain file of the ECO's database gives the order.
+
+7.1 Spare cells
+---------------
+
+Release 1.2 carries 52 groups of spare cells for later fixes in the metal
+layers. The groups lie on a grid of about 22 um over the standard-cell
+area, clear of the macros' halos, and every standard cell is within 20 um of
+one (14.3 um at most in run E1). The table gives a group's cells.
+
+.. table:: Cells of one spare group
+
+   ============  =====  ==============================================
+   Cell          Count  Note
+   ============  =====  ==============================================
+   INVx1         2
+   INVx2         1
+   NAND2x1       2
+   NOR2x1        2
+   AOI22x1       1
+   OAI22x1       1
+   XOR2x1        1
+   BUFx2         1
+   DFFHQNx1      2      no scan pins, clock tied low, in no chain
+   TIELOx1       1      holds every input of the group
+   ============  =====  ==============================================
+
+The 728 cells take 86.4 um2, 1.33% of the cell area, and are named
+``spare_<group>_<kind>_<index>``, with the tie ``spare_<group>_tie``. Every
+one is ``dont_touch``. The table gives each group's box,
+corner to corner in um, in run E1.
+
+.. table:: Spare groups
+
+   =====  ========  ========  ========  ========
+   Group  x0        y0        x1        y1
+   =====  ========  ========  ========  ========
+   0      12.53     12.42     14.26     14.04   
+   1      12.31     34.02     14.74     36.45   
+   2      12.15     55.89     14.69     58.59   
+   3      12.37     76.95     15.55     81.27   
+   4      12.53     100.44    14.69     102.60  
+   5      12.53     122.31    14.26     123.93  
+   6      12.53     144.45    14.26     146.07  
+   7      34.51     12.42     36.23     14.04   
+   8      34.40     34.02     36.45     36.45   
+   9      33.97     56.16     36.45     58.32   
+   10     45.52     77.76     48.11     80.46   
+   11     46.12     100.44    47.84     102.33  
+   12     45.63     121.77    47.84     124.47  
+   13     46.12     144.45    47.84     146.07  
+   14     56.54     12.42     58.27     14.04   
+   15     56.05     33.75     58.59     36.45   
+   16     56.54     56.16     58.37     58.32   
+   17     78.52     12.42     80.24     14.04   
+   18     78.14     34.02     80.62     36.45   
+   19     78.35     56.43     80.24     58.86   
+   20     100.49    12.42     102.22    14.04   
+   21     100.33    34.56     103.73    36.45   
+   22     100.33    56.16     102.76    58.86   
+   23     99.85     78.03     102.71    80.46   
+   24     99.95     99.90     102.38    102.87  
+   25     99.14     120.15    102.22    124.47  
+   26     100.17    144.18    102.22    146.61  
+   27     122.53    12.42     124.25    14.04   
+   28     122.15    34.29     124.25    36.18   
+   29     122.04    55.89     124.31    58.05   
+   30     144.50    12.42     146.23    14.04   
+   31     144.50    34.29     146.23    35.91   
+   32     143.86    56.16     146.72    58.86   
+   33     148.28    77.76     150.44    80.46   
+   34     148.50    100.44    150.39    102.33  
+   35     148.12    122.04    150.71    124.47  
+   36     148.82    144.18    150.50    146.34  
+   37     166.54    12.42     168.26    14.04   
+   38     166.21    34.02     168.59    36.72   
+   39     166.32    56.43     168.70    58.59   
+   40     179.01    12.42     180.74    14.04   
+   41     178.42    34.02     180.74    36.72   
+   42     188.51    56.43     190.24    58.05   
+   43     199.91    78.30     201.64    79.92   
+   44     200.23    100.44    201.64    102.33  
+   45     199.91    122.31    201.64    123.93  
+   46     199.91    144.45    201.64    146.07  
+   47     210.11    12.42     212.27    15.66   
+   48     210.01    33.75     212.27    35.91   
+   49     209.90    56.16     212.60    58.86   
+   50     229.45    47.79     231.01    49.95   
+   51     228.42    65.61     230.31    67.23   
+   =====  ========  ========  ========  ========
+
 8 Memories
 ==========
 

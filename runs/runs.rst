@@ -205,3 +205,12 @@ something is kept beside this table.
      - 0 (router, deck)
      - 6,396
      - ``f6_release_1_1.rst``
+   * - E1
+     - Functional ECO of release 1.2 on F6's database, fourth version of the patch; routed and repaired, not signed off
+     - +7.93 (flow extraction, SS)
+     - 0
+     - +7.19 ps at FF; 1,242 buffers, 90.5 um2
+     - --
+     - 0 (router)
+     - 6,485 with 86.4 of spares
+     - ``e1_functional_eco.rst``

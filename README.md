@@ -18,7 +18,10 @@ column on the west edge, the log banks in the south-east corner, and the
 FFE, CDR, DFE and fold logic in the south band from west to east.
 
 **Status: release 1.1, commit `2f60916`, run F6, is the current
-release.** Run F6 is `make signoff` as one command, from a clean clone of
+release. Release 1.2 is in progress and not signed off** (section "Release
+1.2" below).
+
+Release 1.1: run F6 is `make signoff` as one command, from a clean clone of
 commit `22d79b5` with an empty build folder: the RTL of the freeze
 (`54735c4`), the frozen outline, 12 threads for every flow stage and the
 ECO. Its hold buffers take 89.8 um2 (1,232 cells, 1.40% of the cell area),
@@ -126,6 +129,52 @@ non-default rule; the ECO now routes those nets afresh. F5's build folder
 was lost before its sign-off ran, and F6 repeated the flow from the start
 (`runs/c7_fixes_to_route.rst`, `runs/f6_release_1_1.rst`).
 
+## Release 1.2
+
+Release 1.2 removes a hazard of the core reset as a functional ECO on
+release 1.1's routed database, and adds spare cells. In release 1.1 a
+`core_rst_n` pulse shorter than the interface's 20 cycles still reset the
+port sides of both FIFOs but held the core logic in reset for only N - 13
+edges, so a pulse of 13 cycles or less never reset the core sides, and the
+two Gray pointers of each FIFO disagreed afterwards. In release 1.2 any pulse
+that the core reset synchronizer catches runs the whole sequence: the
+synchronizer is held until the delay line has counted 17 edges, the ports'
+copy of the core reset is held low with it until edge 19, and the last cycle
+before the core logic's release is committed, so an assertion there starts a
+new sequence instead of moving a release that the ports already follow.
+Pulses of 20 cycles or more, three cycles apart, give release 1.1's sequence
+at every port. Specification section 9.3.1 gives the sequence, and interface
+section 5.1 the two rules that remain: the first reset after power-up lasts
+21 cycles, and each release of `core_rst_n` lasts two core cycles.
+
+Nothing that builds release 1.1 changes. `eco/reset_stretch.patch` changes
+only `rtl/emt_reset_ctrl.sv` in a copy (`make eco-source`, under
+`build/release_1_2`), together with the bench patch `eco/bench_resets.patch`,
+and `make eco-synth` synthesizes the copy as the flow does. The functional
+ECO (`flow/functional_eco.mk`, `flow/functional_eco.py`,
+`flow/functional_eco.tcl`, `flow/functional_eco_edit.tcl`) starts from
+release 1.1's final database. It compares every register's fan-in cone of
+the new synthesis netlist with release 1.1's, by structure and, where
+synthesis mapped a cone differently, by a SAT proof, copies the cones of
+the registers that changed, removes the cells left driving nothing, stitches
+the new scan flops into four different chains, places 52 groups of spare
+cells, and routes and repairs setup, hold and slew on the extracted
+parasitics with every start cell locked. Its sign-off configuration is
+`signoff/kendang_emt_release_1_2.toml`.
+
+The table gives what has been run for release 1.2 and what has not.
+
+| Item | Result | Source |
+|---|---|---|
+| Bench, 12 runs (22 new cases in `resets_pulses` and `resets_overlap`) | all pass on the patched RTL and on its synthesis netlist from four starts | sign-off `design`, `bench`, `gatesim` (synthesis netlist only) |
+| Function checks of the release 1.2 configuration (lock, design, bench, mutants, coverage) | pass | CI, `function_12` |
+| The same cases on release 1.1's controller | `resets_pulses` fails 10 of 12 (all but 19 and 20 cycles), `resets_overlap` 10 of 10 | `[[fault]]` entry, scratch run |
+| Reset proofs: four edges of core logic reset and both FIFO sides in every sequence; no transfer at either port while either side of its FIFO is in reset; equal to release 1.1 for pulses of 20 cycles or more | proved, unbounded, with their bad inputs failing | `tests/formal/reset_proofs.sh`, in CI |
+| Crossings of the new reset logic | pass in func on the synthesis netlist | sign-off `crossings` |
+| Functional ECO, cone comparison | 10,340 endpoints: 6,738 equal in structure, 3,585 proved equal, 5 pins changed, 6 registers added, 14 cone cells | `reports/fe_cones.txt` |
+| Functional ECO on the routed database, spares, routing, repair | run E1 on the fourth version of the patch: 0 start cells moved, 0 routing violations, setup +7.93 ps at SS, hold +7.19 ps at FF, worst data slew 84% of its limit on the flow's extraction; run E2 on the release patch, see its record | `runs/e1_functional_eco.rst` |
+| Sign-off of release 1.2, views, own checks on its database, `--release`, `runs/signoff.csv` | not run | |
+
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the review table, the
@@ -150,8 +199,44 @@ failures (the chain walk's stop and input-pin proof, clock nets on M5 and
 above), the ECO's routing retry on DRT-1231 with its own check, and fresh
 routing of the clock nets with a non-default rule in the ECO.
 
-Open: `signoff/pending` is empty. The hand-off views have not been read
+For release 1.2, closed so far: the controller patch and its
+specification (section 9.3.1) and interface text, the bench patch with 22
+cases in two runs and the fault entry that restores release 1.1's
+controller, the three reset proofs with their bad inputs in CI, the patched
+copy and its synthesis with content stamps, the scripted functional ECO with
+spare cells (`make fe-eco`), its sign-off configuration with the frozen table
+and goals, the own spare check with its bad input, review rows K1 to K5, and
+content stamps for every stage that `make signoff` runs.
+
+Open for release 1.2: the sign-off command on the ECO's database (E2), its
+views and own checks, a `make signoff` of the release commit from an empty
+build folder, `runs/signoff.csv` rows for the release 1.2 configuration,
+`--release`, and the hold report and integration notes on the ECO's
+figures. `signoff/pending` is empty. The hand-off views have not been read
 into a chip-level run. No target of release 1.1 is open.
+
+Known weaknesses of release 1.2, noticed and left as they are:
+- Each release of `core_rst_n` must last two core cycles, since the ports
+  follow every release that their synchronizers sample while the core takes
+  only one that its synchronizer holds for two edges (a formal
+  counterexample with releases of 125 to 250 ps). Static timing cannot check
+  that rule, as it cannot check a minimum pulse.
+- The first reset after power-up must last 21 core cycles, since the delay
+  line has no reset.
+- The reset proofs step time in 1/8 ns (host tasks 1/4 ns), so a change of
+  `core_rst_n` strictly between a core and a port edge in adjacent steps is
+  not modelled. Property 2 does not check that both sides of a FIFO are
+  reset together. Every bad input of property 2 fails on the record port.
+- The bench cannot see a port that opens within its specified window but
+  one port cycle late.
+- The spare cells take 1.33% of the cell area against about 1.5% asked; a
+  20 um grid would reach it.
+- The cone comparison of the functional ECO takes over 20 minutes, since ABC
+  maps about a third of the cones differently from release 1.1's synthesis,
+  and each such cone needs a SAT proof.
+- Release 1.1's configuration was split into `signoff/kendang_emt.toml` and
+  `signoff/kendang_emt.common.toml` with the same entries; only its `lock`
+  and `design` checks have run since.
 
 Known weaknesses, noticed and left as they are:
 - In release 1.1, setup at SS leaves 7.9 ps and hold at FF 7.3 ps (release
@@ -207,7 +292,10 @@ floorplan and scan check (frozen outline included), the FFE check at three
 and five taps, the four-state reset simulation, the shift simulation through
 every chain, the proof that `scan_mode` blocks every mask macro write and the
 proofs that the two surviving mutants are equivalent, each own check also on
-a bad input that must fail.
+a bad input that must fail. For release 1.2 it applies the patches
+(`make eco-source`), runs the release 1.2 configuration's lock, design,
+bench, mutants and coverage on the patched copy, and runs the reset proofs
+(`tests/formal/reset_proofs.sh`) with their bad inputs.
 
 | Command | Does |
 |---|---|
@@ -215,8 +303,11 @@ a bad input that must fail.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | ORFS stages under `build/kendang_emt`, 12 threads |
 | `make eco` | Timing ECO on the routed database, into a build folder of its own (`flow/eco.tcl`, `flow/eco_hold.tcl`): SLVT swaps on setup paths, removal of unneeded hold buffers, and hold rounds to 7 ps |
 | `make views` | Abstract, resolved SDC of each mode and corner, Liberty models with early twins, netlist, SPEF and GDS, each read back (`flow/views.mk`) |
-| `make signoff` | From a clean checkout to the final report and GDS, the ECO and its views, then `signoff run` and `scripts/own_checks.sh` on `build/kendang_emt_eco`; fails if either fails |
+| `make eco-source`, `make eco-synth` | The sources with `eco/*.patch` applied, under `build/release_1_2`, and their synthesis as the flow does it |
+| `make fe-eco` | Functional ECO of release 1.2 on release 1.1's final database, into `build/kendang_emt_fe` (`flow/functional_eco.mk`) |
+| `make signoff` | Release 1.1's flow, timing ECO and views, then release 1.2's functional ECO and views, each stage rerun only when the content of its inputs changed; then `signoff run` and the own checks on both databases; fails if any fails |
 | `make own-checks` | The own checks on `build/kendang_emt_eco`: clock trees, SLVT share, TT hold, hold-buffer breakdown by corner, the ECO's removal guard, DFE loop slack, reset to port, scan chains on the tree step's and the final database, shift and reset simulations, and the bad inputs that seven of them must fail |
+| `make own-checks-12` | The own checks on `build/kendang_emt_fe`, with the spare cell check |
 | `make cases` | Regenerates the bench cases from the reference model |
 
 Reports for the hold report, run by hand on a routed database:
