@@ -476,11 +476,11 @@ From the synchronizer's release to the edge that releases the core logic,
 one ``core_clk`` cycle, the release is committed. The committed cycle is
 found from a plain two-flop copy of ``core_rst_n`` in ``core_clk``, which
 rises with the synchronizer after a release but is not cleared by a new
-assertion. An assertion in that cycle
-does not clear the synchronizer. If ``core_rst_n`` is still low on the edge
-that releases the core logic, the synchronizer falls on the next edge and a
-new sequence starts. A pulse that ends within the committed cycle is passed
-over by the core and by the ports alike. The ports stay open through the
+assertion. An assertion in that cycle does not clear the synchronizer until
+the edge that releases the core logic has passed. If ``core_rst_n`` is still
+low then, the synchronizer falls at once and a new sequence starts. A pulse
+that ends within the committed cycle is passed over by the core and by the
+ports alike. The ports stay open through the
 committed cycle and close on their own edges when the new sequence starts.
 Beats and words taken meanwhile reach a FIFO whose core side is out of
 reset, and the new sequence resets both its sides.

@@ -28,16 +28,17 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
  
    // ---------------------------------------------------------------------------
    // Own domain synchronizers
-@@ -62,27 +57,9 @@
+@@ -62,28 +57,9 @@
      .rst_sync_n (rec_sync_n)
    );
  
 -  // The first stage is held low until the delay line has counted 17 edges,
 -  // so that any pulse the synchronizer catches runs the whole sequence. A
 -  // longer pulse sees no difference. Between the synchronizer's release and
--  // the edge that releases the core logic, a new assertion is sampled
--  // instead of clearing the synchronizer, so that it starts a new sequence
--  // after this one and never moves a release that the ports already follow.
+-  // the edge that releases the core logic, a new assertion does not clear
+-  // the synchronizer until that edge has passed, so that it starts a new
+-  // sequence after this one and never moves a release that the ports
+-  // already follow.
 -  // The committed cycle is found from a plain synchronized copy of
 -  // core_rst_n, since the synchronizer's own output would gate its clear.
 -  emt_sync core_release_seen (
@@ -57,7 +58,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .rst_sync_n (core_sync_n)
    );
  
-@@ -98,25 +75,16 @@
+@@ -99,25 +75,16 @@
  
    // The core reset closes the neighbouring ports on their own clock edges,
    // so a plain two-flop synchronizer is used instead of an asynchronous
@@ -86,7 +87,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      .q   (core_copy_host)
    );
  
-@@ -172,12 +140,12 @@
+@@ -173,12 +140,12 @@
  
    // The line fills with ones while the core reset is held and clears once
    // it is released, so it needs no reset of its own. It flushes any
@@ -101,7 +102,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
      end
    end
  
-@@ -211,38 +179,3 @@
+@@ -212,37 +179,3 @@
    assign host_side_rst_n = host_sync_n & core_copy_host & host_return;
  
  endmodule
@@ -122,9 +123,8 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
 -  logic stage2;
 -  logic clear_n;
 -
--  // While committed, the reset is sampled by the first stage instead. A
--  // sampled assertion keeps the first stage low until the output has
--  // fallen, so that it always starts a new sequence.
+-  // While committed, an assertion waits for the commit to end, and clears
+-  // both stages then if it is still on
 -  assign clear_n = rst_n | committed;
 -
 -  always_ff @(posedge clk or negedge clear_n) begin
@@ -132,7 +132,7 @@ Restores release 1.1's reset controller in the patched copy, whose short core re
 -      stage1 <= 1'b0;
 -      stage2 <= 1'b0;
 -    end else begin
--      stage1 <= release_ok & rst_n & (stage1 | ~stage2);
+-      stage1 <= release_ok;
 -      stage2 <= stage1;
 -    end
 -  end
