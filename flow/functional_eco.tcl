@@ -19,7 +19,7 @@ set prefix  [expr {[env_var_exists_and_non_empty FE_PREFIX] ? $::env(FE_PREFIX) 
 set setup_target [expr {[env_var_exists_and_non_empty FE_SETUP_TARGET] ? $::env(FE_SETUP_TARGET) : 7}]
 set hold_target  [expr {[env_var_exists_and_non_empty FE_HOLD_TARGET] ? $::env(FE_HOLD_TARGET) : 7}]
 set slew_ratio   [expr {[env_var_exists_and_non_empty FE_SLEW_RATIO] ? $::env(FE_SLEW_RATIO) : 0.88}]
-set max_rounds   [expr {[env_var_exists_and_non_empty FE_MAX_ROUNDS] ? $::env(FE_MAX_ROUNDS) : 1}]
+set max_rounds   [expr {[env_var_exists_and_non_empty FE_MAX_ROUNDS] ? $::env(FE_MAX_ROUNDS) : 3}]
 set max_paths    500
 
 # =============================================================================
@@ -101,6 +101,10 @@ set route_args [concat -output_drc $drc_report $route_args]
 # Repair rounds
 # =============================================================================
 
+# The first round plans on the patched database before its nets are routed.
+# Later rounds see the routed links: in run E2 one round left a new scan
+# link 0.46 ps short of hold at FF and the port copies' inputs at 0.40 ns of
+# slew at SS.
 set repair_cells {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set label round$round

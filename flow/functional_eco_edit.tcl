@@ -722,11 +722,20 @@ proc place_spares {start_cells report} {
     foreach inst $cells {
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
       lappend names [$inst getName]
     }
-    $tie_net setDoNotTouch 1
     incr group
+  }
+
+  # global_connect passes over dont_touch cells, so supplies come first
+  global_connect
+  foreach name $names {
+    [$::block findInst $name] setDoNotTouch 1
+  }
+  foreach net [$::block getNets] {
+    if {[string match spare_*_tie_net [$net getName]]} {
+      $net setDoNotTouch 1
+    }
   }
   return $names
 }

@@ -15,8 +15,9 @@ include line in ``flow/Makefile.flow``.
 Run E1 is the first pass of the scripted stage (``make fe-eco``, 8
 threads), made on the fourth version of ``eco/reset_stretch.patch``
 (``4552f2e``). Run E2 is the same stage on the sixth version
-(``e7d2cd2``), the patch that release 1.2 carries. Neither has been through
-the sign-off command yet.
+(``e7d2cd2``), the patch that release 1.2 carries, with the scripts of
+``ef85003``. E2 is the only one that has been through the sign-off command,
+and it failed on six checks (section "Sign-off of E2").
 
 The controller went through six versions in this work. The bench and the
 proofs found a fault in each of the first five, listed below with the case
@@ -153,6 +154,98 @@ every start, as the RTL of that version does::
 The same check passed every run on E2's synthesis netlist from all four
 starts.
 
+Layout of E2
+------------
+
+E2 ran the same stage on the sixth version of the patch, with the spare
+groups in the same places as in E1. Placement moved no start cell, one
+round of repair added 9 hold buffers and the same BUFx6f on ``net8010``,
+and detailed routing of 71 nets (56 with the non-default rule) ended with
+0 violations. Hold at FF was not met after that round, on the stage's own
+extraction::
+
+   fe patched  fast   setup    342.38  hold    -13.83
+   fe: round1, 1 slew buffers, 0 cells to SLVT, 7 hold endpoints, 9 hold buffers
+   fe: round1, 0 routing violations
+   fe after    slow   setup      7.95  hold     11.04
+   fe after    fast   setup    342.29  hold     -0.46
+   fe after    typ    setup    238.99  hold      4.22
+
+The worst endpoints at FF in ``func`` are two of the new scan flops'
+shift inputs::
+
+   reset_ctrl.delay_line[18]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  195.36  194.89   -0.46 (VIOLATED)
+   reset_ctrl.delay_line[15]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  194.78  200.68    5.90 (MET)
+   log_writer.banks[0].ram.macro/wd_in[30] (fakeram_256x64)      229.03  236.35    7.32 (MET)
+   reset_ctrl.delay_line[17]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)  196.90  204.24    7.34 (MET)
+
+Each new flop is stitched after the nearest core flop of its chain, which
+can sit on another clock leaf, and takes its clock from the nearest kept flop
+on the same synthesis clock net. In E2 ``delay_line[18]`` follows
+``log_writer.queue_word[1][10]`` 12.0 um away, and the shift link starts on
+a leaf that ``core_clk`` reaches later. The stage's single round planned its
+buffers on the patched database before routing, and the routed link came out
+0.46 ps short at FF and under the 6 ps target at TT. E1 placed the new cells
+differently and met 7.19 ps. The stage needs a second repair round on the
+routed parasitics (``FE_MAX_ROUNDS = 2``), or new flops stitched after a flop
+of their own clock leaf.
+
+Sign-off of E2
+--------------
+
+``signoff run signoff/kendang_emt_release_1_2.toml -j 10`` on E2's
+database, with the sixth version of the patch in ``build/release_1_2``,
+gave SIGNOFF FAIL with 24 checks passed. The table gives the failures, their
+causes and what has been changed since.
+
+.. table:: Failures of E2's sign-off
+
+   ===========  ==============================================  ==============================================
+   Check        Failure                                         Cause and change
+   ===========  ==============================================  ==============================================
+   slack        hold -0.46 ps at FF in both modes, on the SI    One repair round on estimates. The stage now
+                pin of ``delay_line[18]``                       runs up to three rounds (``FE_MAX_ROUNDS``)
+   electrical   slew 0.4046 and 0.3765 ns at SS on the D pins   The same, for the patch's long nets to the
+                of ``core_into_rec.stage1`` and                 port synchronizers
+                ``core_into_host.stage1`` (limit 0.32)
+   grid, ir     1,456 supply pins of the spare cells on no      ``global_connect`` passes over dont_touch
+                net, so their current cannot be counted         cells. The spares are now connected first
+   crossings    ``core_reset_sync.stage1`` feeds itself and     The sixth version's hold of the first stage.
+                the second stage                                The seventh version removes it
+   frozen       ``eco_reset_*`` under except matches no change  Added cells change no kept item. Removed
+                                                                from the list
+   record       no row for the release 1.2 configuration        To be recorded from the release run
+   ===========  ==============================================  ==============================================
+
+Everything else passed, the frozen table's kept items and goals among
+them. The table gives the main figures.
+
+.. table:: Figures of E2 (sign-off)
+
+   ==============================  ==========================  ==========================
+   Figure                          E2                          F6 (release 1.1)
+   ==============================  ==========================  ==========================
+   Setup, SS                       +7.95 ps                    +7.93 ps
+   Hold, SS / TT / FF              +11.04 / +4.22 / -0.46 ps   +25.8 / +14.7 / +7.3 ps
+   Cell area                       6,485.7 um2                 6,395.6 um2
+   Power at the workload           83.69 mW                    83.7 mW
+   Wire                            291,059 um                  290,386 um
+   Cells moved / added / removed   0 / 758 / 3                 --
+   Nets rerouted                   207                         --
+   ==============================  ==========================  ==========================
+
+The 758 added cells are the patch's 14 cone cells and 6 registers, the 728
+spare cells and 10 repair cells, within the goal of 850. The equivalence
+and RTL checks passed against the sixth version's synthesis netlist, the
+gate-level bench passed every run on the final netlist from four starts, and
+the ``faults`` check passed: release 1.1's controller fails
+``resets_pulses``. The own checks passed 23 of 24. ``clock_trees`` counted
+the 104 tied spare flops as sinks on no tree; it now leaves out a clock pin
+held by a tie cell, and then measures E2's core tree at 67.0 / 50.1 / 46.0 ps
+of skew and 320.6 / 244.7 / 206.5 ps of insertion at SS / TT / FF, as in
+F6. SLVT is 10.65% and the spare check passed. The views of E2 were not
+built.
+
 Release 1.1's controller
 ------------------------
 
@@ -183,7 +276,7 @@ not been run yet.
 Not run
 -------
 
-The sign-off command on either database, the views of the ECO's database,
-the whole own checks on it, ``--record`` and ``--release``. E1's spare and
-frozen comparisons inside the stage have not been seen to fail on a bad
-input; the own spare check has.
+The sign-off command on E1, the views of either database, ``--record`` and
+``--release``. The stage has not run on the seventh version of the patch or
+with the changes above. The stage's own spare and frozen comparisons have
+not been seen to fail on a bad input; the own spare check has.

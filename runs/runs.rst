@@ -214,3 +214,12 @@ something is kept beside this table.
      - 0 (router)
      - 6,485 with 86.4 of spares
      - ``e1_functional_eco.rst``
+   * - E2
+     - Functional ECO of release 1.2 on F6's database, sixth version of the patch; sign-off FAIL (hold at FF, slew at SS, spare supplies, crossings, frozen list, record)
+     - +7.95 (sign-off, SS)
+     - 0
+     - -0.46 ps at FF, +4.22 ps at TT
+     - --
+     - 0 (router, deck)
+     - 6,486 with 86.4 of spares
+     - ``e1_functional_eco.rst``

@@ -110,6 +110,24 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     }
   }
 
+  # A clock pin held by a tie cell (a spare flop) belongs to no tree
+  set tied 0
+  foreach pin_name [dict keys $candidates] {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[[$driver getMTerm] getIoType] eq "OUTPUT"
+          && [[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        dict unset candidates $pin_name
+        incr tied
+        break
+      }
+    }
+  }
+  puts "clock_trees: $tied clock pins held by tie cells, not counted"
+
   foreach name $clocks {
     set arrivals($name) {}
   }

@@ -19,8 +19,9 @@ gds   = "build/$flow/results/6_final.gds"
 # Frozen layout
 # =============================================================================
 
-# Release 1.1's final database is the start. Under except, by cause:
-#   eco_reset_*                         cone cells of the patch
+# Release 1.1's final database is the start. The patch's cone cells
+# (eco_reset_*) are added cells, which no kept item counts. Under except, by
+# cause:
 #   reset_ctrl.core_release_seen*       two synchronizer flops the patch adds
 #   reset_ctrl.delay_line*15* to *18*   four delay-line scan flops the patch adds
 #   place9418, place9419                buffers of core_rst_n left driving
@@ -34,7 +35,7 @@ gds   = "build/$flow/results/6_final.gds"
 [frozen]
 start  = "build/kendang_emt_eco/results/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["eco_reset_*", "reset_ctrl.core_release_seen*", "reset_ctrl.delay_line*15*",
+except = ["reset_ctrl.core_release_seen*", "reset_ctrl.delay_line*15*",
           "reset_ctrl.delay_line*16*", "reset_ctrl.delay_line*17*", "reset_ctrl.delay_line*18*",
           "place9418", "place9419", "reset_ctrl.core_reset_sync.stage1*__10", "spare*"]
 reason = "the functional ECO of release 1.2 adds and removes only the patch's cells, which the run record lists, and spare cells whose flops are tied clock sinks"
@@ -45,11 +46,11 @@ figure = "cells_moved"
 max    = 0
 
 # Added cells: the patch's 14 cone cells and 6 registers, 52 spare groups of
-# 14 cells and their 52 ties, and 100 for setup, hold and slew repair (F6's
-# timing ECO added 18)
+# 13 cells and a tie each (728), and 100 for setup, hold and slew repair
+# (F6's timing ECO added 18), 848 in all
 [[goal]]
 figure = "cells_added"
-max    = 900
+max    = 850
 
 # Rerouted nets: about 25 of the patch, 52 spare tie nets, the 56 clock nets
 # with the tree's non-default rule, 2 clock leaves with new sinks, about 2 for
