@@ -230,17 +230,20 @@ cells.
        breaks the balance.
      - Serious
      - Spare flops are ``DFFHQNx1``, which has no scan pins. The patch
-       adds four flops and removes none, and they are stitched into four
-       different chains of 623 flops.
+       adds four delay-line scan flops, and two synchronizer flops that
+       stay out of the chains like every synchronizer stage, and removes
+       none. The four are stitched into four different chains of 623
+       flops.
      - ``chains_final``, ``scan_shift_sim`` and ``spares`` of the own
-       checks on the functional ECO's database.
+       checks on the functional ECO's database (runs E1 and E2).
    * - K3
      - The frozen ``clock_tree`` item counts every cell with a clock pin as
        a sink, tied or not, so the spare flops read as added sinks.
      - Minor
      - ``spare*`` is listed under ``except`` in the functional ECO's
        sign-off configuration, with its reason.
-     - ``frozen`` of ``signoff/kendang_emt_release_1_2.toml``.
+     - ``frozen`` of ``signoff/kendang_emt_release_1_2.toml`` (run E2,
+       110 clock-tree changes allowed, none outside the list).
    * - K4
      - ``cells_added`` and ``nets_rerouted`` cannot be held to the patch's
        and the spares' counts. The same ECO repairs setup, hold and slew,
@@ -249,8 +252,9 @@ cells.
      - Minor
      - Both are maxima derived from the patch, the spares, their tie cells,
        the clock nets and stated allowances.
-     - Goals of ``signoff/kendang_emt_release_1_2.toml``, derived in the
-       functional ECO's run record.
+     - Goals of ``signoff/kendang_emt_release_1_2.toml``, derived in its
+       comments. Run E2 added 758 cells (at most 850) and rerouted 207
+       nets (at most 600).
    * - K5
      - Thirteen new cases cannot each be a run, a packed run that stops at
        its first failure shows one case on release 1.1, and pulses of 17
