@@ -264,10 +264,11 @@ Known weaknesses, noticed and left as they are:
 - The two mutant survivors (`emt_log_writer` staged summary valid without
   reset, lane 4 `select_valid_q` stuck at 1) are equivalent at every port,
   proved in CI (`tests/formal/mutant_equiv.sh`). The first proof assumes a
-  core logic reset of two edges or more, which the interface's 20-cycle
-  minimum on `core_rst_n` gives. A `core_rst_n` pulse of 14 cycles, outside
-  the interface, made the unmutated design send zero words to the host
-  port in a scratch simulation.
+  core logic reset of two edges or more. In release 1.1 the interface's
+  20-cycle minimum on `core_rst_n` gives it, and a pulse of 14 cycles made
+  the design send zero words to the host port. In release 1.2 it rests on
+  the `hold` task of `tests/formal/reset_sequence.sby` (four edges for every
+  sequence).
 - The core tree's insertion delay at SS is 320.6 ps in release 1.1 (316.4
   ps in 1.0) against 350 ps. The
   root mux that stood 47 um from its pin is placed there by the tree builder,
