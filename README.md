@@ -166,12 +166,12 @@ The table gives what has been run for release 1.2 and what has not.
 
 | Item | Result | Source |
 |---|---|---|
-| Bench, 12 runs (22 new cases in `resets_pulses` and `resets_overlap`) | all pass on the patched RTL and on its synthesis netlist from four starts | sign-off `design`, `bench`, `gatesim` (synthesis netlist only) |
-| Function checks of the release 1.2 configuration (lock, design, bench, mutants, coverage) | pass | CI, `function_12` |
+| Bench, 12 runs (22 new cases in `resets_pulses` and `resets_overlap`) | all pass on the patched RTL (seventh version), on the sixth version's synthesis netlist from four starts, and on E2's final netlist | sign-off `design`, `bench`, `gatesim` |
+| Function checks of the release 1.2 configuration (lock, design, bench, mutants, coverage) | pass on the seventh version (local run) | CI job `function_12` |
 | The same cases on release 1.1's controller | `resets_pulses` fails 10 of 12 (all but 19 and 20 cycles), `resets_overlap` 10 of 10 | `[[fault]]` entry, scratch run |
-| Reset proofs: four edges of core logic reset and both FIFO sides in every sequence; no transfer at either port while either side of its FIFO is in reset; equal to release 1.1 for pulses of 20 cycles or more | proved, unbounded, with their bad inputs failing | `tests/formal/reset_proofs.sh`, in CI |
-| Crossings of the new reset logic | pass in func on the synthesis netlist | sign-off `crossings` |
-| Functional ECO, cone comparison | 10,340 endpoints: 6,738 equal in structure, 3,585 proved equal, 5 pins changed, 6 registers added, 14 cone cells | `reports/fe_cones.txt` |
+| Reset proofs: four edges of core logic reset and both FIFO sides in every sequence; no transfer at either port while either side of its FIFO is in reset; equal to release 1.1 for pulses of 20 cycles or more | proved on the sixth and seventh versions, unbounded, with their bad inputs failing | `tests/formal/reset_proofs.sh`, in CI |
+| Crossings of the new reset logic | pass in func on the seventh version's synthesis netlist; failed on E2 (sixth version) | sign-off `crossings` |
+| Functional ECO, cone comparison (E2's netlist) | 10,340 endpoints: 6,738 equal in structure, 3,585 proved equal, 5 pins changed, 6 registers added, 14 cone cells | `reports/fe_cones.txt` |
 | Functional ECO on the routed database, spares, routing, repair | run E1 on the fourth version of the patch (`4552f2e`): 0 start cells moved, 0 routing violations, setup +7.93 ps at SS, hold +7.19 ps at FF, worst data slew 84% of its limit on the flow's extraction | `runs/e1_functional_eco.rst` |
 | Sign-off of the ECO's database | run E2, sixth version of the patch (`e7d2cd2`, stage of `ef85003`, sign-off configuration of `cc2187c`): SIGNOFF FAIL, 24 checks passed; hold -0.46 ps at FF and +4.22 ps at TT, slew 0.40 ns at SS on the port synchronizers' inputs, spare supplies unconnected (grid, ir), the sixth version's first stage feeding itself (crossings), a frozen except name matching nothing, no record row; frozen table, goals (0 moved, 758 added, 207 nets), equivalence, RTL, gate-level bench, faults, DRC and LVS passed; power 83.69 mW | `runs/e1_functional_eco.rst` |
 | Own checks on the ECO's database | E2: 23 of 24, `clock_trees` counting tied spare flops (since changed; then core skew 67.0 / 50.1 / 46.0 ps and insertion 320.6 / 244.7 / 206.5 ps) | `make own-checks-12` |
