@@ -9,8 +9,9 @@ Release 1.2 changes the core reset controller as a functional ECO on
 release 1.1's final database (run F6, ``make signoff`` of ``22d79b5``). The
 start database is F6's ``build/kendang_emt_eco`` itself. Its content stamps
 were written by hand for the flow, the timing ECO and the views, because
-every file that builds them is unchanged since ``22d79b5`` apart from one
-include line in ``flow/Makefile.flow``.
+every file that builds them is unchanged since ``22d79b5`` apart from two
+include lines in ``flow/Makefile.flow``, which bring in the make fragments
+of release 1.2.
 
 Run E1 is the first pass of the scripted stage (``make fe-eco``, 8
 threads), made on the fourth version of ``eco/reset_stretch.patch``
