@@ -319,7 +319,8 @@ normally, as the first of a new stream.
    Reset                 Outcome
    ====================  ==========================================================================
    ``rec_rst_n``         The sample FIFO is emptied. Beats that the unpacker has not yet taken,
-                         including one waiting in it behind a record's tail, are lost.
+                         including one waiting in it behind a record's tail, are lost. A sample
+                         beat whose first half has entered the half bus is processed whole.
                          A record in progress ends as aborted, with its summary. Configuration,
                          counts and the log are kept.
    ``core_rst_n``        Everything in the core is cleared: configuration to reset values, counts,

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module emt_log_writer #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -159,10 +159,14 @@ module emt_log_writer #(
   assign write_fail   = process_fail & open_valid;
   assign drop_fail    = process_fail & ~open_valid;
 
-  // Neither of these occurs while records are separated by the unpacker's
-  // gap. They lose a fail record or a summary, and count the loss.
+  // A waiting summary written into a bank that opens inside a record holds
+  // the queue for four cycles, while fail records may arrive every cycle
+  // behind one already queued. The queue therefore holds up to five, and a
+  // full queue still takes a record in a cycle that pops one. With that
+  // depth and the unpacker's gap between records, neither loss below
+  // occurs. Each loses a fail record or a summary and counts it.
   assign queue_pop      = process_fail;
-  assign overflow       = fail_valid & (queue_count == QUEUE_DEPTH[POINTER_BITS:0]);
+  assign overflow       = fail_valid & (queue_count == QUEUE_DEPTH[POINTER_BITS:0]) & ~queue_pop;
   assign queue_push     = fail_valid & ~overflow;
   assign replace_staged = end_valid & staged_valid & ~take_staged;
 

@@ -102,7 +102,10 @@ module emt_unpack (
     apply_config     = 1'b0;
     drop             = 1'b0;
 
-    if (record_reset) begin
+    // A record-side reset lets a sample beat whose first half is out emit
+    // its second half, and ends the record in a later cycle. A beat never
+    // reaches the half bus split.
+    if (record_reset && !(beat_valid && is_sample && beat_second)) begin
       emit_abort = in_record;
     end else if (beat_valid) begin
       if (is_sample) begin
