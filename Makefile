@@ -115,10 +115,17 @@ release-1-2: fe-views-stage
 # The own checks run whatever the verdict, and either failing fails the target.
 SIGNOFF_JOBS   = 8
 
-signoff: release-1-1 release-1-2
+signoff: release-1-1 source
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	bash scripts/own_checks.sh $(FINAL_BUILD) || status=1; \
+	exit $$status
+
+# Release 1.2's functional ECO on the database above, its views, sign-off and
+# own checks. It is not part of make signoff while release 1.2 is on hold.
+.PHONY: signoff-1-2
+signoff-1-2: release-1-2
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG_12) -j $(SIGNOFF_JOBS) || status=1; \
 	$(FE_OWN_CHECKS) || status=1; \
 	exit $$status

@@ -26,7 +26,10 @@ record() {
     fi
 }
 
-# Function checks on the sources, beside the flow
+# Function checks on the sources with the added bench runs, beside the flow
+make source > "$OUT/source.log" 2>&1
+record source $?
+
 signoff run signoff/kendang_emt.toml --only lock,design,bench,mutants,coverage \
     --out "$OUT/function" -j 6 > "$OUT/function.log" 2>&1 &
 function_job=$!
