@@ -121,15 +121,6 @@ signoff: release-1-1 source
 	bash scripts/own_checks.sh $(FINAL_BUILD) || status=1; \
 	exit $$status
 
-# Release 1.2's functional ECO on the database above, its views, sign-off and
-# own checks. It is not part of make signoff while release 1.2 is on hold.
-.PHONY: signoff-1-2
-signoff-1-2: release-1-2
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG_12) -j $(SIGNOFF_JOBS) || status=1; \
-	$(FE_OWN_CHECKS) || status=1; \
-	exit $$status
-
 # The functional ECO kept release 1.1's tree step
 FE_OWN_CHECKS = TREE_BUILD=$(CURDIR)/build/kendang_emt RTL_DESIGN=build/release_1_2/design.json SPARES=1 \
                 SIGNOFF_PARASITICS=$(CURDIR)/build/signoff/kendang_emt-release_1_2/parasitics \

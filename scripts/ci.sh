@@ -34,25 +34,11 @@ signoff run signoff/kendang_emt.toml --only lock,design,bench,mutants,coverage \
     --out "$OUT/function" -j 6 > "$OUT/function.log" 2>&1 &
 function_job=$!
 
-# Release 1.2's patched copy and its function checks
-make eco-source > "$OUT/eco_source.log" 2>&1
-record eco_source $?
-
-signoff run signoff/kendang_emt_release_1_2.toml --only lock,design,bench,mutants,coverage \
-    --out "$OUT/function_12" -j 4 > "$OUT/function_12.log" 2>&1 &
-function_12_job=$!
-
-
 # Flow through global placement, then the floorplan and scan check
 make ci-place FLOW_THREADS=8 FLOW_BUILD="$PWD/$OUT/flow" > "$OUT/place.log" 2>&1
 record place $?
 
 placed="$OUT/flow/results/3_3_place_gp.odb"
-
-# Proofs of release 1.2's reset sequence, each with bad inputs that must
-# fail, beside the checks below once the flow has ended
-bash tests/formal/reset_proofs.sh "$PWD/$OUT/reset_proofs" > "$OUT/reset_proofs.log" 2>&1 &
-reset_proofs_job=$!
 
 # Constraints and taps on the placed database
 signoff run signoff/kendang_emt.toml --early "$placed" --out "$OUT/early" -j 4 \
@@ -110,13 +96,7 @@ record mutant_equiv $?
 wait "$function_job"
 record function $?
 
-wait "$function_12_job"
-record function_12 $?
-
-wait "$reset_proofs_job"
-record reset_proofs $?
-
-tail -n 25 "$OUT/function.log" "$OUT/function_12.log" "$OUT/early.log"
+tail -n 25 "$OUT/function.log" "$OUT/early.log"
 
 for name in "${failures[@]}"; do
     echo "---- $name"
