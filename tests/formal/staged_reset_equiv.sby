@@ -2,9 +2,10 @@
 # staged_reset_equiv.sby : staged summary valid bit without reset
 # =============================================================================
 
-# k-induction on staged_reset_miter.sv, with the logic reset held for at
-# least two edges, which rests on the hold task of reset_sequence.sby. The
-# task bad drops that rule, and must fail on a reset of one edge.
+# Proof by PDR on staged_reset_miter.sv, with the logic reset held for at
+# least two edges. A core reset of the interface's minimum length (section
+# 5.1) holds it for seven. The task bad drops that rule, and must fail on a
+# reset of one edge.
 
 [tasks]
 proof
@@ -18,7 +19,8 @@ bad: depth 10
 multiclock on
 
 [engines]
-smtbmc yices
+proof: abc pdr
+bad: smtbmc yices
 
 [script]
 proof: read_slang equiv_cells.sv emt_clock_gate.sv emt_log_ram.sv emt_hit_counter.sv emt_log_writer.sv log_staged_unreset.sv staged_reset_miter.sv --top staged_reset_miter

@@ -12,8 +12,8 @@
 // valid bit has lost its reset, side by side behind one hit counter. All
 // inputs are shared and free, change on core clock edges only, and keep
 // the logic reset for at least two edges once it asserts. The reset
-// controller holds it for at least four, for core resets of any length
-// after the first, as the hold task of reset_sequence.sby proves.
+// controller holds it for N - 13 edges after a core reset of N cycles, so
+// seven or more at the interface's minimum of 20.
 module staged_reset_miter #(
   parameter bit RESET_RULE = 1'b1
 ) (
@@ -267,6 +267,10 @@ module staged_reset_miter #(
     `SAME(log_queue_1, gold_log.queue_word[1] == mutant_log.queue_word[1])
     `SAME(log_queue_2, gold_log.queue_word[2] == mutant_log.queue_word[2])
     `SAME(log_queue_3, gold_log.queue_word[3] == mutant_log.queue_word[3])
+    `SAME(log_queue_4, gold_log.queue_word[4] == mutant_log.queue_word[4])
+    `SAME(log_queue_5, gold_log.queue_word[5] == mutant_log.queue_word[5])
+    `SAME(log_queue_6, gold_log.queue_word[6] == mutant_log.queue_word[6])
+    `SAME(log_queue_7, gold_log.queue_word[7] == mutant_log.queue_word[7])
     `SAME(log_queue_head, gold_log.queue_head == mutant_log.queue_head)
     `SAME(log_queue_tail, gold_log.queue_tail == mutant_log.queue_tail)
     `SAME(log_queue_count, gold_log.queue_count == mutant_log.queue_count)
