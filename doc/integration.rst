@@ -117,10 +117,12 @@ registers (section 5), which the sign-off command gives as 264.0, 152.8 and
 85.7 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS in run F6
 (260.8, 151.5 and 85.3 ps in F3).
 
-Each reset may be asserted at any time, with its clock running or stopped.
-From release 1.2, ``core_rst_n`` may be asserted for any length, and any
-pulse that the core reset synchronizer catches runs the whole core reset
-sequence (specification, section 9.3.1). The first reset after power-up must
+Each reset may be asserted at any time, with its own clock running or
+stopped, but ``rec_clk`` and ``host_clk`` must keep running while a core
+reset sequence runs. The interface document, section 1, gives the limits on
+the clock periods. From release 1.2, ``core_rst_n`` may be asserted for any
+length, and any pulse that the core reset synchronizer catches runs the whole
+core reset sequence (specification, section 9.3.1). The first reset after power-up must
 hold ``core_rst_n`` low for at least 21 ``core_clk`` cycles, and each release
 must last at least two ``core_clk`` cycles. Release 1.1 needed ``core_rst_n``
 low for at least 20 ``core_clk`` cycles. ``rec_rst_n`` and ``host_rst_n`` must

@@ -15,9 +15,9 @@ every port is timed against the clock named in the table below.
 
 .. table:: Functional ports
 
-   ====================  =====  ========  ===========  ===========================================
+   ====================  =====  ========  ===========  ================================================================
    Port                  Dir    Width     Clock        Function
-   ====================  =====  ========  ===========  ===========================================
+   ====================  =====  ========  ===========  ================================================================
    ``core_clk``          in     1         --           Core clock, 1.000 ns, from the chip PLL
    ``rec_clk``           in     1         --           Record link clock, 1.876 ns
    ``host_clk``          in     1         --           Host link clock, 4.000 ns
@@ -30,8 +30,12 @@ every port is timed against the clock named in the table below.
    ``host_out_data``     out    64        host_clk     Log word (section 4)
    ``host_out_valid``    out    1         host_clk     Word valid
    ``host_out_ready``    in     1         host_clk     Word taken when valid and ready are high
-   ``fail_flag``         out    1         core_clk     High for one cycle per failing half (3.6)
-   ====================  =====  ========  ===========  ===========================================
+   ``fail_flag``         out    1         core_clk     High for one cycle per failing half (specification, section 5.3)
+   ====================  =====  ========  ===========  ================================================================
+
+No clock may run faster than the period given in the table. While a core
+reset sequence runs (section 5.1), ``rec_clk`` and ``host_clk`` must keep
+running with a period shorter than 6.0 ns, or 7.0 ns in release 1.1.
 
 The test ports below are tied or unread in the RTL and are connected when the
 scan chains are stitched.
@@ -102,12 +106,14 @@ bit 181) ends that record as aborted and then takes effect.
 
 The core consumes one sample beat every two core cycles and one
 configuration beat every core cycle, except mask-row writes, which take two.
-The first beat after a record's last beat waits 17 core cycles, while the
-record's tail leaves the pipeline.
+After a record's last beat, the next sample or configuration beat waits
+while the record's tail leaves the pipeline. The specification, section 7,
+gives the cost of that wait.
 At 533 MHz the link can deliver 6.6% more sample beats than the core
 consumes, so the sample FIFO fills and ``rec_in_ready`` then falls for one
-``rec_clk`` cycle in about fifteen. Once the FIFO has filled, a record is
-processed at 8 samples (2 UI) per core cycle with no bubble.
+``rec_clk`` cycle in about fifteen. Once the FIFO has filled, a record that
+holds no beat of type 00 or 11 is processed at 8 samples (2 UI) per core
+cycle with no bubble. Each such beat inside a record costs one core cycle.
 
 3 Configuration registers
 =========================
@@ -115,9 +121,11 @@ processed at 8 samples (2 UI) per core cycle with no bubble.
 3.1 Address map
 ---------------
 
-Configuration writes carry a 16-bit address. Writes to addresses that are not
-listed have no effect. All registers are write-only over the link, and every
-field takes effect at the start of the next record.
+Configuration writes carry a 16-bit address. A write to an address that is
+not listed changes no register, but it still ends a record in progress as
+aborted, as any configuration write does (section 2.3). Data bits outside the
+listed fields are ignored. All registers are write-only over the link, and
+every field takes effect at the start of the next record.
 
 .. table:: Address map
 
@@ -172,14 +180,16 @@ equalized sample, so tap value *h* corrects by *4h*.
 
 .. table:: CDR fields
 
-   ==========  ===============  =======  ========================================
+   ==========  ===============  =======  ==================================================
    Bits        Field            Reset    Function
-   ==========  ===============  =======  ========================================
+   ==========  ===============  =======  ==================================================
    3:0         ``kp``           4        Proportional gain: 0 is off, g is 2^(g-1)
    7:4         ``ki``           0        Integral gain: 0 is off, g is 2^(g-1)
    13:8        ``start_phase``  32       Phase column at the start of a record
-   31:16       ``settle_ui``    0        UIs at the start of a record that are not judged
-   ==========  ===============  =======  ========================================
+   31:16       ``settle_ui``    0        UIs at the start of a record that are not judged,
+                                         rounded up to an even number (specification,
+                                         section 5.1)
+   ==========  ===============  =======  ==================================================
 
 3.5 FOLD register
 -----------------
@@ -261,7 +271,7 @@ the core reset, modulo the width of their field.
    3       63:62      ``type``             ``10``
    3       61:60      ``word``             3
    3       59:30      ``hits_3``           Samples in region 3, low 30 bits
-   3       29:16      ``slips``            CDR slips (5.4 of the specification), low 14 bits
+   3       29:16      ``slips``            CDR slips (specification, section 3.6), low 14 bits
    3       15:0       ``judged``           Judged halves, low 16 bits
    ======  =========  ===================  =====================================================
 
@@ -279,7 +289,10 @@ A port never completes a transfer while the logic behind it is in reset.
    Reset asserted        Port                Behavior
    ====================  ==================  =================================================================
    ``rec_rst_n``         ``rec_in_ready``    Falls at once, asynchronously, and stays low until the
-                                             record side and the core side of the sample FIFO are both released
+                                             record side and the core side of the sample FIFO are both released.
+                                             At the rated clocks it rises again on the fifth or sixth
+                                             ``rec_clk`` edge after ``rec_rst_n`` is released, and up to one
+                                             edge later for each synchronizer that resolves late.
    ``core_rst_n``        ``rec_in_ready``    Falls on the second or third ``rec_clk`` edge after the reset
    ``core_rst_n``        ``host_out_valid``  Falls on the second or third ``host_clk`` edge after the reset
    ``host_rst_n``        ``host_out_valid``  Falls at once, asynchronously, and stays low until both sides of
@@ -326,8 +339,10 @@ normally, as the first of a new stream.
    ``core_rst_n``        Everything in the core is cleared: configuration to reset values, counts,
                          record number, both log banks and the host FIFO. Both FIFOs are emptied.
                          The mask keeps its content.
-   ``host_rst_n``        The host FIFO is emptied, and its words are lost. The log drain then goes
-                         on with the next unread word of its bank. Counts and the log are kept.
+   ``host_rst_n``        The host FIFO is emptied. Its words, the word in the output register and
+                         a word that the log drain has read from its bank but not yet written are
+                         lost, at most nine words in all. The drain then goes on with the word
+                         after them in its bank. Counts and the log are kept.
    ====================  ==========================================================================
 
 6 Requests that meet
@@ -341,8 +356,9 @@ listed below.
    =============================================  ===============================================================
    Case                                           Outcome
    =============================================  ===============================================================
-   Any beat behind a record's tail                The beat waits until no valid half of the record is left in
-                                                  the core pipeline, so the whole record uses the old settings.
+   Any sample or configuration beat               Behind a record's tail, the beat waits until no valid half of
+                                                  the record is left in the core pipeline, so the whole record
+                                                  uses the old settings.
    Mask-row write against a lane read             Cannot occur, by the rule above. A mask write takes two core
                                                   cycles, and its data never changes on the write edge.
    Fail record against the bank being drained     Cannot meet: records are written only into the open bank, and

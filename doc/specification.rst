@@ -194,12 +194,12 @@ changes no result.
 3.6 Slips
 ---------
 
-When *R* crosses a multiple of 65536 between two halves, the decision grid
-moves by one UI. The DFE and the counters go on without change, so one UI is
-left out (phase moving later) or decided twice (phase moving earlier), and
-the first decisions after the slip are fed back one UI out of place. The fold
-uses the new phase at once. Each half in which *R* crosses a multiple of
-65536 adds one to the slip count.
+Half *n* slips when ``floor(R_n / 65536)`` differs from
+``floor(R[n-1] / 65536)``, and the decision grid then moves by one UI. The
+DFE and the counters go on without change, so one UI is left out (phase
+moving later) or decided twice (phase moving earlier), and the first
+decisions after the slip are fed back one UI out of place. The fold uses the
+new phase at once. Each half that slips adds one to the slip count.
 
 4 Fold and mask
 ===============
@@ -235,9 +235,8 @@ counted.
 5.2 Hits and fails
 ------------------
 
-A UI fails when one of its samples lies in a mask region (1 to 3). A judged
-half that holds a sample of a failing UI, that is, a sample with a region
-code other than 0, is a failing half.
+A judged half that holds a sample with a region code other than 0 is a
+failing half.
 
 .. table:: Counts
 
@@ -256,10 +255,13 @@ code other than 0, is a failing half.
 
 All counts are running totals from the core reset, so the figures of one
 record are the difference between two summaries. ``beats_dropped`` counts a
-beat of type 00 or 11 when the unpacker reads it. Because the next record
-waits for the summary (section 7), a summary counts exactly the dropped beats
-read before the record's last beat and any read while its tail drains. The record number counts
-records started since the core reset, the first being 0.
+beat of type 00 or 11 when the unpacker reads it. A summary counts the
+dropped beats read before the record's last half and in the first 14 of the
+16 idle cycles after it (section 7). Those read in the last two idle cycles
+count in the next summary. A configuration write that aborts a record waits
+in the unpacker behind the tail, so the dropped beats behind it also count in
+the next record's summary. The record number counts records started since
+the core reset, the first being 0.
 
 5.3 Fail flag
 -------------
@@ -307,8 +309,12 @@ summary is written into it first, and a close is left pending as above.
 ---------
 
 Closed banks are drained in the order in which they closed, word by word
-from address 0, into an 8-word flop FIFO toward ``host_clk``. A bank that has
-been drained is empty. Bank write and drain never address the same bank.
+from address 0, into an 8-word flop FIFO toward ``host_clk``. The drain
+writes at most one word every two core cycles, and only while the FIFO has
+room as seen through the synchronized host read pointer. A bank is drained,
+and empty, on the ``core_clk`` edge that writes its last word into the FIFO,
+and it can open again on that edge. Bank write and drain never address the
+same bank.
 
 7 Records and configuration
 ===========================
@@ -319,15 +325,23 @@ cycle, except a mask-row write, which takes two: the write-data register
 loads on the first edge and the macros write on the second, so the data
 never changes on an edge where the macros write.
 
-The first beat after a record ends, of either type, waits in the unpacker
-until no valid half or end marker of that record is left in stages C1 to
-C16. Configuration writes therefore never change the settings under the
-tail of a record, a mask write never meets a lane read, and the four summary
-words of a record are written before the first fail record of the next one
-can arrive. The pipeline clock gate follows the same condition. The wait
-costs 17 core cycles at each record boundary, and none inside a record. An aborted record (a
-configuration write inside a record, or a reset of the record side) ends
-with an end marker that travels the pipeline without samples.
+The first sample or configuration beat after a record ends waits in the
+unpacker until no valid half or end marker of that record is left in stages
+C1 to C16. Configuration writes therefore never change the settings under
+the tail of a record, a mask write never meets a lane read, and the four
+summary words of a record are written before the first fail record of the
+next one can arrive. The pipeline clock gate follows the same condition. An
+aborted record (a configuration write inside a record, or a reset of the
+record side) ends with an end marker that travels the pipeline without
+samples.
+
+The next record's first half enters the half bus 17 core cycles after the
+previous record's last half, or after its end marker if it was aborted,
+which leaves 16 idle cycles. Each configuration write between the two
+records adds one cycle, or two for a mask-row write. Beats of type 00 and 11
+do not wait. They are read during the idle cycles, so up to 16 of them ahead
+of the first configuration write cost nothing, and each further one adds a
+cycle.
 
 At a record start the FFE history, the decisions, the phase table, the
 integrator and the phase accumulator take the values of section 3, and the
@@ -367,7 +381,11 @@ table gives the register that each stage loads at its end.
    C16        Running totals and record end, ``fail_flag`` register
    =========  ==================================================================
 
-A half on the half bus in cycle *t* raises ``fail_flag`` in cycle *t+15*.
+A beat accepted while the sample FIFO is empty and the unpacker is idle is
+written into the FIFO on the next ``rec_clk`` edge. Its first half reaches
+the half bus on the fourth ``core_clk`` edge after that write, or on the
+fifth when the write pointer's synchronizer resolves late. A half on the
+half bus in cycle *t* raises ``fail_flag`` in cycle *t+15*.
 The DFE loop, from the decision registers back to themselves, holds no
 adder: the sums of taps two to four for every set of earlier decisions are
 formed from the configuration and registered, and both symbols are compared
