@@ -15,8 +15,8 @@ acquisition memory controller, equalizes it with a feed-forward equalizer
 (FFE) and a decision-feedback equalizer (DFE), recovers the symbol clock with
 a decision-directed clock and data recovery loop (CDR), folds every sample
 into an eye diagram of 256 rows by 64 columns, and judges each sample
-against a mask held in SRAM. Hits are counted per mask region, and every core
-cycle that holds a failing UI leaves a fail record in a log, which the host
+against a mask held in SRAM. Hits are counted per mask region, and every
+failing half (section 5.2) leaves a fail record in a log, which the host
 drains.
 
 The block is one flat ASAP7 level, ``kendang_emt``, signed off at 1.0 GHz at
