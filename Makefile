@@ -65,12 +65,14 @@ endef
 
 FLOW_STAMP  = build/kendang_emt/.stamp
 ECO_STAMP   = build/kendang_emt_eco/.stamp
+CLOCK_STAMP = build/kendang_emt_eco/.stamp_clock
 VIEWS_STAMP = build/kendang_emt_eco/views/.stamp
 
 FLOW_INPUTS  = rtl design.json constraints flow/config.mk flow/Makefile.flow flow/steps.mk \
                $(filter-out flow/eco% flow/functional_eco% flow/views%,$(wildcard flow/*.tcl flow/*.py))
 ECO_INPUTS   = $(FLOW_STAMP) flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl
-VIEWS_INPUTS = $(ECO_STAMP) flow/views.mk flow/views_steps.mk flow/views_lef.tcl \
+CLOCK_INPUTS = $(ECO_STAMP) flow/eco_clock.tcl flow/eco_route.tcl flow/functional_eco_edit.tcl
+VIEWS_INPUTS = $(CLOCK_STAMP) flow/views.mk flow/views_steps.mk flow/views_lef.tcl \
                $(wildcard scripts/views_* tests/cases/views_* tests/cases/abstract_*) scripts/check_abstract.py
 
 .PHONY: release-1-1 release-1-2 flow-stage eco-stage views-stage
@@ -79,9 +81,21 @@ flow-stage:
 	$(call staged,$(FLOW_STAMP),$(FLOW_INPUTS),$(MAKE) final && $(MAKE) gds)
 
 eco-stage: flow-stage
-	$(call staged,$(ECO_STAMP),$(ECO_INPUTS),$(MAKE) eco ECO_BUILD=$(FINAL_BUILD))
+	$(call staged,$(ECO_STAMP),$(ECO_INPUTS),rm -f $(CLOCK_STAMP) && $(MAKE) eco ECO_BUILD=$(FINAL_BUILD))
 
-views-stage: eco-stage
+# Registers that the tree left on its trunk nets get a buffer of their own,
+# in place on the ECO's database, followed by the final report and GDS again
+clock-stage: eco-stage
+	$(call staged,$(CLOCK_STAMP),$(CLOCK_INPUTS),$(MAKE) eco-clock)
+
+.PHONY: clock-stage eco-clock
+eco-clock:
+	$(MAKE) -f flow/Makefile.flow orfs-run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
+	  RUN_LOG_NAME_STEM=6_clock FLOW_BUILD=$(FINAL_BUILD)
+	cp $(FINAL_BUILD)/results/6_1_fill.sdc $(FINAL_BUILD)/results/6_final.sdc
+	$(MAKE) -f flow/Makefile.flow orfs-do-6_report orfs-do-gds FLOW_BUILD=$(FINAL_BUILD)
+
+views-stage: clock-stage
 	$(call staged,$(VIEWS_STAMP),$(VIEWS_INPUTS),$(MAKE) views FLOW_BUILD=$(FINAL_BUILD))
 
 release-1-1: views-stage
@@ -92,7 +106,7 @@ FE_STAMP       = build/kendang_emt_fe/.stamp
 FE_VIEWS_STAMP = build/kendang_emt_fe/views/.stamp
 FE_INPUTS      = $(ECO_STAMP) build/release_1_2/.stamp build/kendang_emt_fe_synth/.stamp \
                  $(wildcard flow/functional_eco*) flow/eco_route.tcl
-FE_VIEWS_INPUTS = $(FE_STAMP) $(filter-out $(ECO_STAMP),$(VIEWS_INPUTS))
+FE_VIEWS_INPUTS = $(FE_STAMP) $(filter-out $(CLOCK_STAMP),$(VIEWS_INPUTS))
 
 .PHONY: fe-stage fe-views-stage
 

@@ -9,9 +9,11 @@ Kendang-EMT hold report
 1 Block
 =======
 
-This report gives the hold figures of ``kendang_emt``. The delivered
-database is release 1.1 (run F6, ``make signoff`` of commit ``22d79b5`` from
-an empty build folder, signed off on commit ``2f60916``), which recovers
+This report gives the hold figures of ``kendang_emt`` in release 1.1. The
+current design, release 1.1's RTL with two faults mended, was laid out by
+run F7, whose hold figures are in its run record (``runs/f7_mended_rtl.rst``)
+and not yet in this report. Release 1.1's database is run F6 (``make
+signoff`` of commit ``22d79b5`` from an empty build folder, signed off on commit ``2f60916``), which recovers
 most of release 1.0's hold buffer area (run F3, commit ``384eef3``). Run F4
 (commit ``878f4bd``) was the first full run of the same hold flow; its
 sign-off failed on faults since fixed (``runs/f4_release_1_1.rst``). Every
