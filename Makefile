@@ -71,7 +71,7 @@ VIEWS_STAMP = build/kendang_emt_eco/views/.stamp
 FLOW_INPUTS  = rtl design.json constraints flow/config.mk flow/Makefile.flow flow/steps.mk \
                $(filter-out flow/eco% flow/functional_eco% flow/views%,$(wildcard flow/*.tcl flow/*.py))
 ECO_INPUTS   = $(FLOW_STAMP) flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl
-CLOCK_INPUTS = $(ECO_STAMP) flow/eco_clock.tcl flow/eco_route.tcl flow/functional_eco_edit.tcl
+CLOCK_INPUTS = $(ECO_STAMP) flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/functional_eco_edit.tcl
 VIEWS_INPUTS = $(CLOCK_STAMP) flow/views.mk flow/views_steps.mk flow/views_lef.tcl \
                $(wildcard scripts/views_* tests/cases/views_* tests/cases/abstract_*) scripts/check_abstract.py
 
@@ -84,7 +84,8 @@ eco-stage: flow-stage
 	$(call staged,$(ECO_STAMP),$(ECO_INPUTS),rm -f $(CLOCK_STAMP) && $(MAKE) eco ECO_BUILD=$(FINAL_BUILD))
 
 # Registers that the tree left on its trunk nets get a buffer of their own,
-# in place on the ECO's database, followed by the final report and GDS again
+# in place on the ECO's database, and hold is repaired again on the moved
+# tree, followed by the final report and GDS again
 clock-stage: eco-stage
 	$(call staged,$(CLOCK_STAMP),$(CLOCK_INPUTS),$(MAKE) eco-clock)
 
