@@ -18,7 +18,7 @@ TT and FF, in the modes ``func`` and ``shift``.
 ================
 
 ``make signoff`` builds the views below from the final database, after the
-timing ECO, under ``build/kendang_emt_eco/views``.
+timing ECO and the clock stage, under ``build/kendang_emt_eco/views``.
 
 .. table:: Views
 
@@ -64,13 +64,15 @@ aside. The abstract's outline, pins, supply pins and obstructions are held
 to the GDS. Each comparison is also run on a changed copy, which it must
 refuse.
 
-In run F6 (release 1.1) the largest difference between a model and the
-flat block was 5.8 ps at SS, 3.9 ps at TT and 2.9 ps at FF in func, and 0.5
-and 0.3 ps at SS and FF in shift, all on output setup, where the model is
-pessimistic (``views/summary.txt`` of the ECO's build). With the mode's
-derates on the flat block, the models read up to 26.4 ps more slack at SS
-(``rec_in_valid`` setup), which the top's derates must cover. Run F3
-(release 1.0) gave the same largest differences and 25.8 ps with derates.
+The current database is run F7 after its clock stage, and the figures in
+these notes come from it unless they name another run. In F7 the largest
+difference between a model and the flat block was 6.3 ps at SS, 4.3 ps at
+TT and 3.2 ps at FF in func, and 0.5 and 0.3 ps at SS and FF in shift, all
+on output setup, where the model is pessimistic (``views/summary.txt`` of
+the ECO's build). With the mode's derates on the flat block, the models
+read up to 27.3 ps more slack at SS (``rec_in_valid`` setup), which the
+top's derates must cover. Run F6 (release 1.1) gave 5.8, 3.9 and 2.9 ps in
+func, the same figures in shift, and 26.4 ps with derates.
 
 3 Pins and floorplan
 ====================
@@ -93,29 +95,29 @@ drives all three trees in shift mode through a clock mux at each root.
 ``scan_mode`` must be static in functional operation.
 
 The top balances its own clock tree to the block's insertion delays. The
-table gives the latency from each clock port to the block's sinks in run F6
-(release 1.1), with derates off, from ``scripts/clock_trees.tcl``
-(functional trees) and ``scripts/shift_trees.tcl`` (``scan_clk`` through
-each tree in shift). Release 1.0 (run F3) differs by 4.2 ps or less in any
-entry of the functional trees.
+table gives the latency from each clock port to the block's sinks in run F7,
+with derates off, from ``scripts/clock_trees.tcl`` (functional trees) and
+``scripts/shift_trees.tcl`` (``scan_clk`` through each tree in shift).
+Release 1.1 (run F6) reads the core and rec trees up to 17.5 ps later in
+any entry, and the host tree within 1.3 ps.
 
-.. table:: Clock insertion delay, run F6, min / mean / max (ps)
+.. table:: Clock insertion delay, run F7, min / mean / max (ps)
 
    ============================  =====================  =====================  =====================
    Clock                         SS                     TT                     FF
    ============================  =====================  =====================  =====================
-   ``core_clk``                  253.6 / 269.4 / 320.6  194.6 / 206.7 / 244.7  160.5 / 172.0 / 206.5
-   ``rec_clk``                   144.7 / 155.9 / 172.3  107.8 / 116.7 / 129.5  87.2 / 95.1 / 105.8
-   ``host_clk``                  86.7 / 89.1 / 90.9     64.4 / 66.8 / 68.5     52.1 / 54.5 / 56.3
-   ``scan_clk``, core tree       334.6 / 350.5 / 401.7  255.8 / 267.9 / 305.9  210.4 / 221.9 / 256.5
-   ``scan_clk``, rec tree        218.9 / 230.1 / 246.5  164.6 / 173.6 / 186.3  133.7 / 141.6 / 152.3
-   ``scan_clk``, host tree       175.7 / 178.1 / 179.8  132.4 / 134.8 / 136.6  107.8 / 110.2 / 112.0
+   ``core_clk``                  236.1 / 257.4 / 306.9  177.8 / 197.4 / 237.9  145.5 / 164.6 / 200.2
+   ``rec_clk``                   133.2 / 142.7 / 167.9  99.9 / 107.4 / 127.5   81.0 / 87.7 / 104.9
+   ``host_clk``                  88.0 / 89.1 / 91.4     65.4 / 66.3 / 68.3     52.7 / 53.6 / 55.4
+   ``scan_clk``, core tree       317.6 / 338.9 / 388.4  239.4 / 259.0 / 299.4  195.8 / 214.9 / 250.5
+   ``scan_clk``, rec tree        214.5 / 224.0 / 249.3  161.9 / 169.5 / 189.6  132.0 / 138.6 / 155.9
+   ``scan_clk``, host tree       174.9 / 176.1 / 178.3  131.8 / 132.8 / 134.8  107.3 / 108.2 / 110.0
    ============================  =====================  =====================  =====================
 
 Port delays are counted from the mean arrival at each clock's port
-registers (section 5), which the sign-off command gives as 264.0, 152.8 and
-85.7 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS in run F6
-(260.8, 151.5 and 85.3 ps in F3).
+registers (section 5), which the sign-off command gives as 251.9, 139.6 and
+86.0 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS in run F7
+(264.0, 152.8 and 85.7 ps in F6).
 
 Each reset may be asserted at any time, with its own clock running or
 stopped, but ``rec_clk`` and ``host_clk`` must keep running while a core
@@ -155,9 +157,9 @@ drive 10 fF.
 
 The block has one supply pair, VDD and VSS, with the mesh on M8 and M9. The
 static IR drop of the block is judged with its bumps on a 40 um pitch, each
-fed as a 16 um pad, and must stay within 3% of the supply. In run F6 the
-block takes 2.22% on VDD and 2.27% on VSS, both at the FIFO column on the
-west edge, at 83.7 mW for the workload (F3: 2.23% and 2.27%, 83.9 mW). The top's own drop to the bumps
+fed as a 16 um pad, and must stay within 3% of the supply. In run F7 the
+block takes 2.23% on VDD and 2.27% on VSS, both at the FIFO column on the
+west edge, at 83.9 mW for the workload (F6: 2.22% and 2.27%, 83.7 mW). The top's own drop to the bumps
 comes on top of the block's, so the chip's IR budget must hold both.
 
 The macros have typical views only, with no power at SS or FF and no
@@ -180,9 +182,9 @@ and FF (derated by 10% instead of 5%), are therefore estimates.
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, each
 passing rec, core and host flops in that order with a lockup latch at each
-change of tree. Chain 0 holds 624 flops and the others 623, of which 24 or
-25 are rec flops, 589 or 590 core flops and 9 host flops, with two lockup
-latches in each chain.
+change of tree. Chains 0 and 1 hold 656 flops and the others 655, of which
+24 or 25 are rec flops, 621 or 622 core flops and 9 host flops, with two
+lockup latches in each chain.
 
 The chains are stitched by location after placement and ordered again once
 the clock tree is built. Within each tree's share, the flops on one leaf
@@ -190,15 +192,17 @@ net follow each other, and the leaves follow from later to earlier
 ``scan_clk`` arrival, so a link seldom captures later than it launches. The
 order therefore changes whenever the tree does. The chain file of the
 delivered database is the one to use (``scan_chains.txt`` in the ECO's
-results); the order at placement is kept beside it as
-``scan_chains_placed.txt``. In release 1.1 (run F6) the reordering took the
-chains' wire from 12,592 to 15,498 um, and 109 links capture more than 1 ps
-later than they launch, the latest by 5.9 ps at SS. Release 1.0's database
-(run F3) predates the reordering and carries the chains in their placement
-order, with the same lengths, tree order and lockup latches.
+results). The order at placement is kept in the flow's results as
+``scan_chains_placed.txt``. In run F7 the reordering took the chains' wire
+from 12,950 to 16,026 um, and 102 links capture more than 1 ps later than
+they launch, the latest by 8.0 ps at SS (F6: 12,592 to 15,498 um, 109
+links, 5.9 ps). Releases 1.0 and 1.1 (runs F3 and F6) have 624 flops in
+chain 0 and 623 in the others, with the same tree order and lockup latches.
+Release 1.0's database predates the reordering and carries the chains in
+their placement order.
 
 Four copies can keep 32 chains of their own, or the top can join chain *i*
-of one copy to chain *i* of the next, for 8 chains of about 2,500 flops. A
+of one copy to chain *i* of the next, for 8 chains of about 2,600 flops. A
 chain ends on a flop of the host tree and starts on one of the rec tree,
 which ``scan_clk`` reaches about 50 ps later at SS, so each join needs a
 lockup latch (``DLLx1``) open on the low phase of the launching copy's
@@ -210,7 +214,8 @@ The macros are not tested through the chains.
 In release 1.2 the functional ECO adds four delay-line flops of the core
 reset controller, each after the nearest core flop of its own chain, so
 chains 0, 1, 3, 4 and 5 hold 624 flops and chains 2, 6 and 7 hold 623 (run
-E2). The chain file of the ECO's database gives the order.
+E2, on release 1.1's database). The chain file of the ECO's database gives
+the order.
 
 7.1 Spare cells
 ---------------

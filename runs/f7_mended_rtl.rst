@@ -9,7 +9,8 @@ Run F7 lays out release 1.1's RTL with two faults mended, as a new run from
 an empty build folder, since F6's databases were no longer at hand and the
 mends add 256 flops to the log writer. The flow, the timing ECO and their
 settings are F6's (12 threads for every flow stage and the ECO). The flow
-and the ECO ran on the content of commit ``defa75f``.
+and the ECO ran on the content of commit ``defa75f``, and a clock stage
+after the ECO on that of commit ``86c5741``.
 
 Faults
 ------
@@ -108,76 +109,108 @@ Both pins hang on the core tree's trunk net ``clknet_1_1_0_cdr.clk_regs``,
 beside nine of the tree's buffers, about 70 um from its driver, and that net
 was routed on M2 to M4 (its guides too), although global routing is given M5
 and above for clock nets. Why the router left this net out was not traced.
+A second sign-off of the same database on commit ``74a86b1``, with the two
+misses as pending rows, gave SIGNOFF OPEN, 29 passed, ``clocks`` open.
 
 Clock stage
 -----------
 
 ``flow/eco_clock.tcl`` (``make clock-stage``, after the ECO, in place on its
 database) finds every clock net that feeds both the tree's buffers and
-registers, and gives its registers one BUFx4 placed at their centre. In F7
-it found this one net. Cells that it did not add are locked, the routing is
-set aside and restored as in the timing ECO, and the changed nets are routed
-again; the final report and the GDS are then made again.
+registers, and gives its registers one BUFx4 placed at their centre. Cells
+that it did not add are locked, the routing is set aside and restored as in
+the timing ECO, and the changed nets and the 55 nets with the tree's
+non-default rule are routed again. The final report and the GDS are then
+made again.
 
-Its run on F7 found the one net, inserted ``clock_sink_012368`` (BUFx4) at
-the two registers and legalized it, routed the design globally with no
-overflow, and was stopped in its first detailed routing pass (81 violations
-at 90% of the first iteration, 112 after it, in a pass that routes the 55
-nets with the tree's non-default rule afresh, as the ECO does). It was
-stopped to land the run's results, so it wrote no database, and every
-figure here comes from the ECO's database without it. The two pins stand
-in ``signoff/pending``, the slew as a sign-off row and the skew as an own
-check row.
+Its first pass on F7 (commit ``5a3805f``, 12 threads, 38 minutes) found the
+one net, inserted ``clock_sink_012368`` and routed with 0 violations::
+
+   eco_clock: 1 trunk nets with register sinks
+   eco_clock: clknet_1_1_0_cdr.clk_regs, scan_lockup_7_1/CLK unpack.beat_dropped$_SDFF_PP0_/CLK
+   eco_clock: clock_sink_012368 drives 2 sinks of clknet_1_1_0_cdr.clk_regs
+
+Sign-off of that database passed (30 checks) with clock pin slew at 43.4 ps,
+and the own checks passed 22 of 22 with core skew at SS at 70.7 ps. Hold,
+however, fell at every corner, by 4.4 ps at SS, 4.2 ps at TT and 6.1 ps at
+FF, where five configuration registers read +1.0 ps, under the target of
++6.0 ps::
+
+   config_registers.cfg_ffe_taps[6]$_SDFF_PN1_    0.0010  (func and shift, FF)
+   config_registers.cfg_ffe_taps[18]$_SDFF_PN0_   0.0012
+   config_registers.cfg_ffe_taps[10]$_SDFF_PN0_   0.0014
+
+Their launch clock passes through ``clkbuf_1_1_0_cdr.clk_regs``, whose net
+lost the two registers, and the arrivals of the other branches moved as
+well once the tree's nets were routed afresh. The stage now extracts its
+result and repairs hold to the ECO's 7 ps in rounds, with the ECO's own
+procedures (commit ``86c5741``). Rerun on its own output, it found no trunk
+net, and one round of 12 BUFx2 brought every corner back::
+
+   fe clock_hold1 fast   setup    314.71  hold      1.01
+   eco_clock: clock_hold1, 12 hold endpoints, 12 hold buffers
+   fe clock_hold2 slow   setup      5.98  hold     24.35
+   fe clock_hold2 fast   setup    314.70  hold      7.06
+   fe clock_hold2 typ    setup    220.36  hold     13.78
+
+The second routing brought hold at SS and TT back to within 0.05 ps of the
+ECO's figures as well, so most of the first pass's loss came from how the
+tree's nets were routed, not from the buffer. Which nets moved was not
+traced.
 
 Sign-off and own checks
 -----------------------
 
-.. table:: Sign-off figures, run F6 against run F7 (before the clock stage)
+The sign-off of the final database, on the content of commit ``5184049``
+with the pending list empty (8 jobs), passed::
 
-   ==============================  ======================  ======================
-   Item                            F6                      F7
-   ==============================  ======================  ======================
-   Setup, func, SS                 +7.93 ps                +5.95 ps
-   Hold, func and shift, SS/TT/FF  +25.8 / +14.7 / +7.3    +24.3 / +13.8 / +7.1
-   Synthesized cells               48,613                  50,639
-   Cell area                       6,395.6 um2             6,676.6 um2
-   Hold buffers                    89.8 um2, 1.40%         110.2 um2, 1.65%
-   Clock-pin slew at TT            44.0 ps                 93.1 ps (fails)
-   IR drop, worse rail             2.27%                   2.27%
-   Power                           83.7 mW                 83.9 mW
-   Wire length                     290,386 um              305,104 um
-   Coverage, lines / branches      --                      99.50% / 98.66%
-   Mutants, all / control          --                      96.7% / 95%
-   Faults of the mended RTL        --                      2 of 2 caught
-   Routing, LVS, DRC, equivalence  passed                  passed
-   ==============================  ======================  ======================
+   figures: ... cell_area_um2=6677.6 wire_length_um=3.0511e+05 power_mw=83.899 period_ns=1 setup_slack_ns=0.005977 hold_slack_ns=0.007105 ...
+   SIGNOFF PASS kendang_emt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The worst setup path at SS runs from ``unpack.half_first`` to
-``ffe.product_c2_q[556]``, and the worst hold path at FF from
-``lanes[6].mask_lane.read_column_q[5]`` to ``fold.fold_columns[43]``, in
-both modes (``runs/f7_worst_paths.txt``). The views were rebuilt on the
-ECO's database and read back: each resolved SDC equal to the own
-constraints, each model within 6.3 ps of the flat block (limit 10), the
-abstract held to the GDS, and every bad input refused.
+.. table:: Sign-off figures, run F6 against run F7 before and after the clock stage
 
-A second sign-off on commit ``74a86b1``, which holds F7's recorded row and
-the two pending rows, gave (9 jobs)::
+   ==============================  ======================  ======================  ======================
+   Item                            F6                      F7, ECO                 F7, clock stage
+   ==============================  ======================  ======================  ======================
+   Setup, func, SS                 +7.93 ps                +5.95 ps                +5.98 ps
+   Hold, func and shift, SS/TT/FF  +25.8 / +14.7 / +7.3    +24.3 / +13.8 / +7.1    +24.3 / +13.8 / +7.1
+   Synthesized cells               48,613                  50,639                  50,639
+   Cell area                       6,395.6 um2             6,676.6 um2             6,677.6 um2
+   Hold buffers                    89.8 um2, 1.40%         110.2 um2, 1.65%        111.0 um2, 1.66%
+   Clock-pin slew at TT            44.0 ps                 93.1 ps (fails)         43.4 ps
+   Core tree skew, SS (own check)  67.0 ps                 86.2 ps (fails)         70.8 ps
+   IR drop, worse rail             2.27%                   2.27%                   2.27%
+   Power                           83.7 mW                 83.9 mW                 83.9 mW
+   Wire length                     290,386 um              305,104 um              305,113 um
+   Coverage, lines / branches      --                      99.50% / 98.66%         99.50% / 98.66%
+   Mutants, all / control          --                      96.7% / 95%             96.7% / 95%
+   Faults of the mended RTL        --                      2 of 2 caught           2 of 2 caught
+   Routing, LVS, DRC, equivalence  passed                  passed                  passed
+   Whole sign-off                  PASS                    FAIL (clocks, record)   PASS
+   ==============================  ======================  ======================  ======================
 
-   SIGNOFF OPEN kendang_emt (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels
+The record check passed against F7's row in ``runs/signoff.csv``, written by
+a ``--record`` run on the ECO's database. The worst setup path at SS runs
+from ``unpack.half_first`` to ``ffe.product_c2_q[556]``, and the worst hold
+path at FF from ``lanes[6].mask_lane.read_column_q[5]`` to
+``fold.fold_columns[43]``, in both modes, as before the clock stage
+(``runs/f7_worst_paths.txt``). The views were rebuilt on the final database
+and read back: each resolved SDC equal to the own constraints, each model
+within 6.3 ps of the flat block (limit 10), the abstract held to the GDS,
+and every bad input refused.
 
-The own checks on the same database passed 21 of 22, with every bad input
-failing as it must (``scripts/own_checks.sh``, 4 threads). ``clock_trees``
-failed on the core tree's skew at SS as above. Among the others: SLVT share
-10.50%, TT hold +13.80 ps in both modes, hold buffers 1.65% of the cell
-area, DFE loop setup +462.3 ps at SS, raw reset to port 304.6 ps (rec) and
-220.6 ps (host), chains of 655 and 656 flops on the tree step's and the
-final database, and the shift and four-state reset simulations.
+The own checks on the final database passed 22 of 22, with every bad
+input failing as it must (``scripts/own_checks.sh``, 4 threads). Among them:
+core skew 70.8 / 60.1 / 54.7 ps at SS / TT / FF, SLVT share 10.50%, TT hold
++13.78 ps in both modes, hold buffers 1.66% of the cell area, DFE loop
+setup +462.3 ps at SS, raw reset to port 304.6 ps (rec) and 220.6 ps (host), chains of 655 and 656 flops on
+the tree step's and the final database, and the shift and four-state reset
+simulations.
 
 Not checked
 -----------
 
-The clock stage has not produced a database, so its effect on the two
-pins, on hold at the lockup latch in shift and on the other checks is not
-known. ``scripts/wd_in_hold.tcl`` was not run on F7. Why global routing
-took the trunk net below M5 was not traced. The hold report and the
-integration notes still give F6's figures.
+The clock stage's result comes from two passes, the second on the first's
+output. A clean ``make signoff`` runs the buffer and the hold rounds in one
+pass, which has not been run. Why global routing took the trunk net below
+M5 was not traced.

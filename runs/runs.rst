@@ -224,11 +224,11 @@ something is kept beside this table.
      - 6,486 with 86.4 of spares
      - ``e1_functional_eco.rst``
    * - F7
-     - ``make signoff`` stages from an empty build folder on release 1.1's RTL with two faults mended (flow and ECO on ``defa75f``); SIGNOFF OPEN on ``74a86b1`` (clock pin slew at TT on two registers of a trunk net); the clock stage was stopped in detailed routing
-     - +5.95 (sign-off, SS)
+     - ``make signoff`` stages from an empty build folder on release 1.1's RTL with two faults mended (flow and ECO on ``defa75f``), then the clock stage in two passes (``86c5741``); SIGNOFF PASS on the content of ``5184049``, own checks 22 of 22. The ECO's database alone gave SIGNOFF OPEN on ``74a86b1`` (clock pin slew at TT on two registers of a trunk net)
+     - +5.98 (sign-off, SS)
      - 0
-     - +7.10 ps at FF; 1,511 buffers, 110.2 um2, 1.65%
+     - +7.11 ps at FF; 1,523 buffers, 111.0 um2, 1.66%
      - 0
      - 0 (router, deck)
-     - 6,677
+     - 6,678
      - ``f7_mended_rtl.rst``

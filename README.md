@@ -12,22 +12,22 @@ the modes `func` and `shift`.
 
 ![Routed design, run F7](runs/f7_routed.png)
 
-The picture shows run F7 after the timing ECO, with flops coloured by
+The picture shows run F7 after its timing ECO and clock stage, with flops coloured by
 unit: the mask copies in four facing pairs along the north edge, the FIFO
 column on the west edge, the log banks in the south-east corner, and the
 FFE, CDR, DFE and fold logic in the south band from west to east.
 
 **Status: the current design is release 1.1's RTL with two faults mended,
-laid out afresh by run F7. It is not signed off. Its sign-off passed every
-check but one: two clock pins read 93.1 ps of slew at TT against 60 ps, and
-the same two pins set the core tree's skew at SS to 86.2 ps against 80 ps
-in the own checks. Both stand in `signoff/pending`. Setup is +5.9 ps at
-SS and hold +7.1 ps or more at every corner.** The figures below are F7's
-(flow and ECO on the content of commit `defa75f`, sign-off of commit
-`e11b7c2`, and a second sign-off of commit `74a86b1`, with the pending rows and F7's recorded row, which gave SIGNOFF OPEN: 29 checks passed, `clocks` open). The clock stage that fixes the two pins
-(`make clock-stage`, section "Mended faults") came in with that commit,
-and its run on F7 was stopped in detailed routing, so no result below
-comes from it.
+laid out afresh by run F7. Its final database passes the whole sign-off
+(SIGNOFF PASS, 30 checks) and the own checks (22 of 22). Setup is +5.98 ps
+at SS and hold +7.1 ps or more at every corner in both modes.** The
+figures below are F7's: flow and timing ECO on the content of commit
+`defa75f`, the clock stage of commit `86c5741`, and the sign-off and own
+checks on the content of commit `5184049`. The database was built by
+`make signoff`'s stages, but the clock stage ran in two passes, the second
+(with its hold rounds, added after the first) on the first's output. One
+clean `make signoff` that gives the same result has not been run, and no
+`--release` run was made, so the current design is not a declared release.
 
 Release 1.1 (commit `2f60916`, run F6, `runs/f6_release_1_1.rst`) is the
 last signed-off release, and carries both faults. To rebuild it,
@@ -51,15 +51,15 @@ release 1.1's from run F6.
 | Synthesized cells | about 50,000 (FFE_TAPS 3 to 5) | 50,639 at 4 taps | 48,613 | synthesis |
 | Utilization at floorplan, scan flops counted | 56% | 56.46% (+0.46 points) | 55.64% | outline hook |
 | Outline | frozen at RTL freeze, die at most 36,280 um2 | die 233.28 x 155.52 um (36,279.7 um2), core 228.96 x 151.20 um | the same | sign-off goal |
-| Setup, func, SS | at least +5.0 ps | +5.95 ps | +7.93 ps | sign-off |
+| Setup, func, SS | at least +5.0 ps | +5.98 ps | +7.93 ps | sign-off |
 | Hold, func and shift, SS / TT / FF | at least +6.0 ps | +24.3 / +13.8 / +7.1 ps | +25.8 / +14.7 / +7.3 ps | sign-off |
-| Hold at TT (own script) | 0 ps | +13.80 ps in both modes | +14.74 ps | `scripts/tt_hold.tcl` |
-| Hold at FF on the mask macros' `wd_in` (review R2) | 0 ps | not measured on F7 | +961.4 ps | `scripts/wd_in_hold.tcl` |
-| Hold buffers, routed | at most 162.6 um2, under 10% of cell area | 110.2 um2 (1,511, of them 6 from the ECO), 1.65% of 6,676.6 um2 | 89.8 um2 (1,232), 1.40% | `scripts/hold_breakdown.tcl` |
+| Hold at TT (own script) | 0 ps | +13.78 ps in both modes | +14.74 ps | `scripts/tt_hold.tcl` |
+| Hold at FF on the mask macros' `wd_in` (review R2) | 0 ps | +971.8 ps | +961.4 ps | `scripts/wd_in_hold.tcl` |
+| Hold buffers, routed | at most 162.6 um2, under 10% of cell area | 111.0 um2 (1,523, of them 18 from the ECO and the clock stage), 1.66% of 6,677.6 um2 | 89.8 um2 (1,232), 1.40% | `scripts/hold_breakdown.tcl` |
 | DFE loop setup slack | reported | +462.3 ps at SS on the flow's extraction | +449.7 ps | `scripts/dfe_loop.tcl` |
-| Core tree skew and insertion, SS / TT / FF | 80 ps, 350 ps | skew 86.2 (fails) / 66.0 / 54.8 ps, insertion 306.9 / 237.9 / 200.2 ps; without the two pins on the trunk net, skew 68.3 ps at SS | 67.0 / 50.1 / 46.0 ps, 320.6 / 244.7 / 206.5 ps | `scripts/clock_trees.tcl` |
-| rec and host trees at SS | 80 ps, 350 ps | rec 34.5 ps, 167.7 ps; host 3.4 ps, 91.4 ps | rec 27.6 ps, 172.3 ps; host 4.2 ps, 90.9 ps | `scripts/clock_trees.tcl` |
-| Clock pin slew at TT | 60 ps | 93.1 ps at two pins, fails (pending) | 44.0 ps | sign-off |
+| Core tree skew and insertion, SS / TT / FF | 80 ps, 350 ps | skew 70.8 / 60.1 / 54.7 ps, insertion 306.9 / 237.9 / 200.2 ps | 67.0 / 50.1 / 46.0 ps, 320.6 / 244.7 / 206.5 ps | `scripts/clock_trees.tcl` |
+| rec and host trees at SS | 80 ps, 350 ps | rec 34.7 ps, 167.9 ps; host 3.4 ps, 91.4 ps | rec 27.6 ps, 172.3 ps; host 4.2 ps, 90.9 ps | `scripts/clock_trees.tcl` |
+| Clock pin slew at TT | 60 ps | 43.4 ps | 44.0 ps | sign-off |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met | met | sign-off |
 | SLVT share | at most 28% of cells | 10.50% | 10.80% | `scripts/vt_share.tcl` |
 | Raw reset to handshake port | 1000 ps at SS | rec 304.6 ps, host 220.6 ps | rec 298.3 ps, host 216.9 ps | `scripts/reset_ports.tcl` |
@@ -72,8 +72,8 @@ release 1.1's from run F6.
 | Coverage | 90% lines and branches | 99.50% lines, 98.66% branches | -- | sign-off |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 95% (19 of 20); both survivors proved equivalent at every port | -- | sign-off, `tests/formal/mutant_equiv.sh` |
 | Faults of the mended RTL | each caught | 2 of 2 caught (`bank_reopen`, `rec_reset_wait`) | -- | sign-off `faults` |
-| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN on `74a86b1`: 29 passed, `clocks` open on the pending slew row; not signed off | SIGNOFF PASS (`--release` on `2f60916`) | sign-off |
-| Own checks with their bad inputs | pass | 21 of 22, `clock_trees` fails (pending); every bad input fails | 22 of 22 | `scripts/own_checks.sh` |
+| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the content of `5184049` | SIGNOFF PASS (`--release` on `2f60916`) | sign-off |
+| Own checks with their bad inputs | pass | 22 of 22; every bad input fails | 22 of 22 | `scripts/own_checks.sh` |
 | Hand-off views | read back | SDC of both modes at 3 corners equal to own constraints; models within 6.3 ps of the flat block (limit 10); abstract held to the GDS; every bad input refused | models within 5.8 ps | `make views`, `views/summary.txt` |
 
 ## Mended faults
@@ -108,10 +108,13 @@ rounds to bring hold to 7 ps. Sign-off then found two registers hanging on
 the core tree's trunk net `clknet_1_1_0_cdr.clk_regs`, which global routing
 had taken on M2 to M4, with 93.1 ps of clock slew at TT and clocked 18 ps
 before any other sink. `flow/eco_clock.tcl` (`make clock-stage`, after the
-ECO) gives the registers of such a net a buffer of their own, in place, and
-makes the final report and GDS again. It is part of `make signoff`, but its
-run on F7 was stopped in detailed routing, so it has not yet produced a
-database.
+ECO) gives the registers of such a net a buffer of their own, in place,
+repairs hold again to the ECO's 7 ps on the routed extraction, and makes
+the final report and GDS again. On F7 the buffer brought clock pin slew to
+43.4 ps and core skew at SS to 70.8 ps, but left five configuration
+registers at +1.0 ps of hold at FF. The stage's hold rounds were added
+then, and the stage ran again on its own result: it found no trunk net,
+put 12 hold buffers before 12 endpoints, and brought hold at FF to +7.1 ps.
 
 ## Release 1.1
 
@@ -208,17 +211,17 @@ rounds with its 7 ps target, the chain checks with their bad inputs, the
 fixes of F4's failures, and the ECO's routing retry on DRT-1231.
 
 Closed since release 1.1: the two RTL faults above with their bench runs
-and fault entries, run F7 of the mended RTL from an empty build folder with
-its sign-off and recorded row, the corrections of the interface and
-specification, and the mutant proofs on the eight-entry fail queue.
+and fault entries, run F7 of the mended RTL from an empty build folder, its
+clock stage with hold rounds for the two clock pins on a trunk net, the
+sign-off of its final database (SIGNOFF PASS, own checks 22 of 22), the
+hold report and integration notes on that database, the corrections of the
+interface and specification, and the mutant proofs on the eight-entry fail
+queue.
 
-Open: the two clock pins on the core tree's trunk net, with their clock
-pin slew at TT (93.1 ps against 60 ps) and the core tree's skew at SS (86.2
-ps against 80 ps), both in `signoff/pending`. The clock stage that buffers
-them has run through global routing and placement on F7 but was stopped in
-detailed routing, and its result has not been signed off. The `wd_in` hold
-report (`scripts/wd_in_hold.tcl`) was not run on F7. Release 1.2 is on hold (section above). The hand-off views
-have not been read into a chip-level run.
+Open: one clean `make signoff` of the current design, in which the clock
+stage runs once, and its `--release` run. Release 1.2 is on hold (section
+above). The hand-off views have not been read into a
+chip-level run.
 
 Known weaknesses, noticed and left as they are:
 - The bench run `bank_reopen` cannot see the cycle in which a bank opens,
@@ -238,14 +241,20 @@ Known weaknesses, noticed and left as they are:
   `clknet_1_1_0_cdr.clk_regs`, which also drove two registers, on M2 to M4,
   although clock nets are given M5 and above; why was not traced. The clock
   stage buffers such registers after the ECO instead.
-- Setup at SS leaves 5.9 ps and hold at FF 7.1 ps. Flat timing at
+- The signed-off database comes from the clock stage run twice: once with
+  the buffer alone, and once more, with its hold rounds, on its own result.
+  A clean `make signoff` runs both in one pass, which has not been run. The
+  first pass moved the arrivals of whole branches (hold at SS and TT fell
+  by about 4 ps as well), and the second pass's routing brought them back
+  to within 0.05 ps of the ECO's figures. Why was not traced.
+- Setup at SS leaves 6.0 ps and hold at FF 7.1 ps. Flat timing at
   a top can read hold inside a block 4 to 6 ps worse than the block alone
   (the sign-off command's closing notes, section asap7); no run of this
   project has timed the block flat inside a top. The ECO repairs hold to
   7 ps on the routed SPEF.
 - The ECO's retry on DRT-1231 has not been seen to end a whole ECO clean
   (F5 stopped after it on other violations, since fixed); F6's and F7's
-  ECOs did not call it. The retry's own check uses a stand-in router.
+  ECOs and F7's clock stage did not call it. The retry's own check uses a stand-in router.
 - The content stamps cover each stage's inputs, but a stage that reruns with
   unchanged inputs (after an interrupted run) does not make the views run
   again.
@@ -262,8 +271,6 @@ Known weaknesses, noticed and left as they are:
 - The views have been read back into OpenSTA, not into a chip-level run.
   The models carry no derate, and the raw resets' maximum delay bounds have
   no Liberty form (integration notes, section 2).
-- The hold report and the integration notes give run F6's figures; run F7's
-  are in this file and in `runs/f7_mended_rtl.rst`.
 
 ## Using the repository
 
@@ -283,7 +290,7 @@ that the sign-off configuration reads.
 | `make bench` | The bench, with the added runs, through the sign-off command |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | ORFS stages under `build/kendang_emt`, 12 threads |
 | `make eco` | Timing ECO on the routed database, into a build folder of its own (`flow/eco.tcl`, `flow/eco_hold.tcl`): SLVT swaps on setup paths, removal of unneeded hold buffers, and hold rounds to 7 ps |
-| `make clock-stage` | After the ECO, one buffer for the registers of each clock net that also feeds the tree's buffers, in place, then the final report and GDS again (`flow/eco_clock.tcl`) |
+| `make clock-stage` | After the ECO, one buffer for the registers of each clock net that also feeds the tree's buffers, in place, hold rounds to 7 ps, then the final report and GDS again (`flow/eco_clock.tcl`) |
 | `make views` | Abstract, resolved SDC of each mode and corner, Liberty models with early twins, netlist, SPEF and GDS, each read back (`flow/views.mk`) |
 | `make signoff` | The flow, the timing ECO, the clock stage and the views, each stage rerun only when the content of its inputs changed, then `signoff run` and the own checks; fails if either fails |
 | `make own-checks` | The own checks on `build/kendang_emt_eco`: clock trees, SLVT share, TT hold, hold-buffer breakdown by corner, the ECO's removal guard, DFE loop slack, reset to port, scan chains on the tree step's and the final database, shift and reset simulations, and the bad inputs that seven of them must fail |
