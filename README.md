@@ -252,6 +252,11 @@ Known weaknesses, noticed and left as they are:
   (the sign-off command's closing notes, section asap7); no run of this
   project has timed the block flat inside a top. The ECO repairs hold to
   7 ps on the routed SPEF.
+- `insert_buffer` appends a number to the names that it is given, and the
+  next free index is read from the whole number, so the clock stage's hold
+  buffers carry run-together names (`eco_hold_51236812369`). The own
+  hold-breakdown check counts its 12 buffers with the timing ECO's 6 under
+  "from the timing ECO".
 - The ECO's retry on DRT-1231 has not been seen to end a whole ECO clean
   (F5 stopped after it on other violations, since fixed); F6's and F7's
   ECOs and F7's clock stage did not call it. The retry's own check uses a stand-in router.
