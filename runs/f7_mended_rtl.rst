@@ -190,7 +190,10 @@ with the pending list empty (8 jobs), passed::
    ==============================  ======================  ======================  ======================
 
 The record check passed against F7's row in ``runs/signoff.csv``, written by
-a ``--record`` run on the ECO's database. The worst setup path at SS runs
+a ``--record`` run on the ECO's database. A ``--record`` run on the final
+database (content of commit ``d2ee69c``, 6 jobs) then passed its 29 checks
+and wrote the final database's row (cell area 6,677.55 um2, setup 5.977 ps,
+hold 7.105 ps, power 83.90 mW, wire 305,113 um). The worst setup path at SS runs
 from ``unpack.half_first`` to ``ffe.product_c2_q[556]``, and the worst hold
 path at FF from ``lanes[6].mask_lane.read_column_q[5]`` to
 ``fold.fold_columns[43]``, in both modes, as before the clock stage
