@@ -450,12 +450,18 @@ port is released two ``host_clk`` edges after the core side.
 9.3.1 Core reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section gives the sequence of release 1.2. The current design keeps
+release 1.1's sequence, which the end of the section gives, and therefore
+requires ``core_rst_n`` to be held low for at least 20 cycles. For such
+pulses that come at least three cycles apart, the two sequences agree.
+
 Any assertion of ``core_rst_n`` that the core reset synchronizer catches,
 a pulse shorter than one ``core_clk`` period included, runs the whole
 sequence below. The synchronizer asserts at once and the core stops reading
 the sample FIFO and writing the host FIFO. A delay line then counts
-``core_clk`` edges, and the core logic and the core side of both FIFOs are
-reset on the sixteenth. The synchronizer is not released before the delay
+``core_clk`` edges, and the reset of the core logic and of the core side of
+both FIFOs is asserted on the sixteenth, so that their flops are first
+cleared on the seventeenth. The synchronizer is not released before the delay
 line has counted 17 edges, so the core logic stays in reset for at least four
 edges. The ports' copy of the core reset is held low with the synchronizer
 until edge 19, so the ports close on their own clock edges and stay closed
@@ -474,11 +480,11 @@ for a pulse of N core cycles.
    Ports closed                   Second or third own edge after      Second or third own edge after
                                   the assertion                       the assertion
    Core logic and FIFO core       Edge 16                             Edge 16
-   sides reset
+   side resets asserted
    Synchronizer released          Edge N + 2                          Edge 19
    Ports open again               Second or third own edge after      Second or third own edge after
                                   the release of ``core_rst_n``       edge 19
-   Core logic released            Edge N + 3                          Edge 20
+   Core logic reset released      Edge N + 3                          Edge 20
    Core logic edges in reset      N - 13                              4
    =============================  ==================================  ==================================
 
