@@ -445,7 +445,10 @@ before the core side, because ``rec_side_rst_n`` rises on the second
 third ``core_clk`` edge. The record port's ready register, which is reset
 with the record side, keeps ``rec_in_ready`` low for one more ``rec_clk``
 cycle, so no beat is accepted until both sides are out of reset. The host
-port is released two ``host_clk`` edges after the core side.
+port and the host side of the log FIFO are released on the second
+``host_clk`` edge after the release, more than 4 ns after it, so at the rated
+clocks they follow the core side, which leaves reset on the third
+``core_clk`` edge.
 
 9.3.1 Core reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~
