@@ -66,7 +66,7 @@ release 1.1's from run F6.
 | Routing | no violation, signals M2 to M7 | 0 router violations | 0 | sign-off |
 | LVS | clean | passed | passed | sign-off |
 | DRC (kit deck) | clean | 0 violations | 0 | sign-off |
-| Static IR drop, VDD / VSS | 3% per rail | 2.27% on the worse rail (estimate) | 2.22% / 2.27% | sign-off |
+| Static IR drop, VDD / VSS | 3% per rail | 2.23% / 2.27% (estimate) | 2.22% / 2.27% | sign-off |
 | Power at the workload | -- | 83.9 mW, of which 69.6 mW macros (estimate) | 83.7 mW | sign-off |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | passed | passed | sign-off |
 | Coverage | 90% lines and branches | 99.50% lines, 98.66% branches | -- | sign-off |
