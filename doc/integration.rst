@@ -119,16 +119,12 @@ registers (section 5), which the sign-off command gives as 251.9, 139.6 and
 86.0 ps for ``core_clk``, ``rec_clk`` and ``host_clk`` at SS in run F7
 (264.0, 152.8 and 85.7 ps in F6).
 
-Each reset may be asserted at any time, with its own clock running or
-stopped, but ``rec_clk`` and ``host_clk`` must keep running while a core
-reset sequence runs. The interface document, section 1, gives the limits on
-the clock periods. From release 1.2, ``core_rst_n`` may be asserted for any
-length, and any pulse that the core reset synchronizer catches runs the whole
-core reset sequence (specification, section 9.3.1). The first reset after power-up must
-hold ``core_rst_n`` low for at least 21 ``core_clk`` cycles, and each release
-must last at least two ``core_clk`` cycles. Release 1.1 needed ``core_rst_n``
-low for at least 20 ``core_clk`` cycles. ``rec_rst_n`` and ``host_rst_n`` must
-stay low for at least three cycles of their own clock. The resets need no order at the top: each asserts its
+``rec_rst_n`` and ``host_rst_n`` may each be asserted at any time, with its
+own clock running or stopped, and must stay low for at least three cycles of
+their own clock. ``core_rst_n`` must follow the rules of the interface
+document, section 5.1: its length with ``core_clk`` running, the length of
+each release, and the periods of ``rec_clk`` and ``host_clk`` while its
+sequence runs. The resets need no order at the top: each asserts its
 domain at once, and the block releases the port sides only after the core
 side has left reset, through two-flop synchronizers in the port clocks.
 
@@ -211,7 +207,7 @@ inverts at every flop, and the chain files under the build folder give each
 element's inversion. In shift mode every macro is disabled by ``scan_mode``.
 The macros are not tested through the chains.
 
-In release 1.2 the functional ECO adds four delay-line flops of the core
+Release 1.2, which is on hold, adds four delay-line flops of the core
 reset controller, each after the nearest core flop of its own chain, so
 chains 0, 1, 3, 4 and 5 hold 624 flops and chains 2, 6 and 7 hold 623 (run
 E2, on release 1.1's database). The chain file of the ECO's database gives
@@ -220,8 +216,8 @@ the order.
 7.1 Spare cells
 ---------------
 
-Release 1.2 carries 52 groups of spare cells for later fixes in the metal
-layers. The groups lie on a grid of about 22 um over the standard-cell
+The current design has no spare cells. Release 1.2, which is on hold,
+carries 52 groups of them for later fixes in the metal layers. The groups lie on a grid of about 22 um over the standard-cell
 area, clear of the macros' halos, and every standard cell is within 20 um of
 one (14.3 um at most in run E1). The table gives a group's cells.
 

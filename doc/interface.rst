@@ -33,9 +33,8 @@ every port is timed against the clock named in the table below.
    ``fail_flag``         out    1         core_clk     High for one cycle per failing half (specification, section 5.3)
    ====================  =====  ========  ===========  ================================================================
 
-No clock may run faster than the period given in the table. While a core
-reset sequence runs (section 5.1), ``rec_clk`` and ``host_clk`` must keep
-running with a period shorter than 6.0 ns, or 7.0 ns in release 1.1.
+No clock may run faster than the period given in the table. Section 5.1
+gives the limits that a core reset sets on the clocks.
 
 The test ports below are tied or unread in the RTL and are connected when the
 scan chains are stitched.
@@ -306,18 +305,14 @@ clocks. In those 16 cycles the core reads no beat and sends no log word. The
 neighbouring domains never see an edge of the core reset that is not aligned
 to their own clock.
 
-From release 1.2, ``core_rst_n`` may be a pulse of any length, shorter than a
-``core_clk`` period included, and ``core_clk`` may be stopped while it is
-asserted, once the first reset after power-up has held it low for 21
-``core_clk`` cycles. Each release must last at least two ``core_clk``
-cycles, so that the core takes every release that the ports follow. A pulse shorter than 17 cycles runs the sequence of a
-17-cycle pulse, and an assertion during a running sequence lengthens it or,
-in its last cycle, starts a new one. The
-ports stay closed until the sequence has run. The specification, section
-9.3.1, gives the sequence.
-
-Release 1.1 required ``core_rst_n`` to be held low for at least 20
-``core_clk`` cycles.
+``core_rst_n`` must be held low for at least 20 ``core_clk`` cycles with
+``core_clk`` running, and each release must last at least three
+``core_clk`` cycles, so that the core logic has left reset before the next
+assertion. From the assertion until the core logic has left reset,
+``rec_clk`` and ``host_clk`` must keep running with a period shorter than
+7.0 ns. A pulse of 13 cycles or less, or one while ``core_clk`` is stopped,
+resets the port sides of both FIFOs and never their core sides. The
+specification, section 9.3.1, gives the sequence.
 
 5.2 Outcome of each reset alone
 -------------------------------

@@ -453,109 +453,42 @@ clocks they follow the core side, which leaves reset on the third
 9.3.1 Core reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section gives the sequence of release 1.2. The current design keeps
-release 1.1's sequence, which the end of the section gives, and therefore
-requires ``core_rst_n`` to be held low for at least 20 cycles. For such
-pulses that come at least three cycles apart, the two sequences agree.
-
-Any assertion of ``core_rst_n`` that the core reset synchronizer catches,
-a pulse shorter than one ``core_clk`` period included, runs the whole
-sequence below. The synchronizer asserts at once and the core stops reading
-the sample FIFO and writing the host FIFO. A delay line then counts
-``core_clk`` edges, and the reset of the core logic and of the core side of
-both FIFOs is asserted on the sixteenth, so that their flops are first
-cleared on the seventeenth. The synchronizer is not released before the delay
-line has counted 17 edges, so the core logic stays in reset for at least four
-edges. The ports' copy of the core reset is held low with the synchronizer
-until edge 19, so the ports close on their own clock edges and stay closed
-until the sequence has run.
+``core_rst_n`` must be held low for at least 20 ``core_clk`` cycles with
+``core_clk`` running, and each release must last at least three cycles
+(interface, section 5.1). The synchronizer asserts at once and the core
+stops reading the sample FIFO and writing the host FIFO. A delay line then
+counts ``core_clk`` edges while the synchronizer is low, and the reset of
+the core logic and of the core side of both FIFOs is asserted on the
+sixteenth, so that their flops are first cleared on the seventeenth. The
+ports follow ``core_rst_n`` alone, through their two-flop synchronizers.
 
 The sequence is timed by the edges at which the synchronizer output is low,
 counted from the first edge after the assertion. The table gives the events
-for a pulse of N core cycles.
+for a pulse of N core cycles, N of 20 or more.
 
 .. table:: Core reset sequence for a pulse of N cycles
 
-   =============================  ==================================  ==================================
-   Event                          N of 20 or more                     N below 17
-   =============================  ==================================  ==================================
-   Core stopped, fail flag low    Edge 1                              Edge 1
-   Ports closed                   Second or third own edge after      Second or third own edge after
-                                  the assertion                       the assertion
-   Core logic and FIFO core       Edge 16                             Edge 16
-   side resets asserted
-   Synchronizer released          Edge N + 2                          Edge 19
-   Ports open again               Second or third own edge after      Second or third own edge after
-                                  the release of ``core_rst_n``       edge 19
-   Core logic reset released      Edge N + 3                          Edge 20
-   Core logic edges in reset      N - 13                              4
-   =============================  ==================================  ==================================
+   ==============================================  ==============================================
+   Event                                           Edge
+   ==============================================  ==============================================
+   Core stopped, fail flag low                     Edge 1
+   Ports closed                                    Second or third own edge after the assertion
+   Core logic and FIFO core side resets asserted   Edge 16
+   Synchronizer released                           Edge N + 2
+   Ports open again                                Second or third own edge after the release
+   Core logic reset released                       Edge N + 3
+   Core logic edges in reset                       N - 13
+   ==============================================  ==============================================
 
-A pulse of 20 cycles or more therefore gives exactly the sequence of release
-1.1. The core logic sees that sequence from 17 cycles on, and a shorter
-pulse gives it the sequence of a 17-cycle pulse. After a pulse of 17 to 19
-cycles the ports open on the second or third own edge after the later of
-edge 19 and the release. If ``core_clk`` is stopped when the pulse comes, the
-ports close on the pulse and stay closed until ``core_clk`` runs again and
-the sequence has reached edge 19.
+A pulse of 13 cycles or less, or one that comes and goes while ``core_clk``
+is stopped, resets the port sides of both FIFOs and never their core sides.
+An assertion before edge N + 3 clears the synchronizer at once and keeps the
+core logic in reset, while the ports follow the short release and can open.
+Hence the two rules.
 
-From the synchronizer's release to the edge that releases the core logic,
-one ``core_clk`` cycle, the release is committed. The committed cycle is
-found from a plain two-flop copy of ``core_rst_n`` in ``core_clk``, which
-rises with the synchronizer after a release but is not cleared by a new
-assertion. An assertion in that cycle does not clear the synchronizer until
-the edge that releases the core logic has passed. If ``core_rst_n`` is still
-low then, the synchronizer falls at once and a new sequence starts. A pulse
-that ends within the committed cycle is passed over by the core and by the
-ports alike. The ports stay open through the
-committed cycle and close on their own edges when the new sequence starts.
-Beats and words taken meanwhile reach a FIFO whose core side is out of
-reset, and the new sequence resets both its sides.
-
-An assertion before the release is committed extends the sequence. The
-delay line goes on counting, and the synchronizer is released on the second
-edge after the later of the last release of ``core_rst_n`` and edge 17. The
-core logic therefore sees one pulse from the first assertion to the last
-release, lengthened to 17 cycles if shorter. The ports follow the second
-pulse through their synchronizers and open on the second or third own edge
-after the later of edge 19 and its release. A second pulse shorter than one
-period of the port's clock can fall between two of its edges. The port then
-opens on the timing of the first pulse. The record port takes its first beat
-more than 5.6 ns (four ``rec_clk`` edges) after its copy of the core reset
-rises, and the host FIFO is empty until the core writes it, so the ports
-still open after the core side is released in all but one case. After a
-pulse of 19 cycles or more, the ports follow its release at once, while the
-core learns of it two edges later. A second pulse in those two edges that is
-shorter than one ``rec_clk`` period and falls between two of its edges moves
-the core release by up to three edges, and the record port can then take a
-beat up to 0.4 ns before the core side of the sample FIFO leaves reset. That
-beat is kept and read as the first beat of the new stream.
-
-That case is one of a general rule. The ports follow every release of
-``core_rst_n`` that their synchronizers sample, while the core takes a
-release only once its synchronizer has held it for two edges. A release
-shorter than two ``core_clk`` cycles can therefore open a port while the
-core stays in reset, and a train of such releases can let the record port
-take a beat, or the host port send a word, with the core side of its FIFO
-in reset. Each release of ``core_rst_n`` must therefore last at least two
-``core_clk`` cycles. Only the length of the assertions is free.
-
-The delay line has no reset, so after power-up it holds no defined value
-until ``core_rst_n`` has been held low for 21 ``core_clk`` edges, which
-includes two edges in which a committed cycle left by the power-up state can
-hold off the synchronizer. The first
-core reset after power-up must run that long. Every later assertion, of any
-length, runs the whole sequence.
-
-Release 1.1 differs for pulses below 20 cycles. Its synchronizer was released
-two edges after ``core_rst_n``, so a pulse of N cycles held the core logic in
-reset for N - 13 edges, and a pulse of 13 cycles or less reset the port
-sides of both FIFOs but never their core sides. Its ports followed
-``core_rst_n`` alone, also when ``core_clk`` was stopped. An assertion within
-two cycles after a release of ``core_rst_n`` cleared the synchronizer at once
-in release 1.1, where release 1.2 samples it in the committed cycle, so
-release 1.2 equals release 1.1 for pulses of 20 cycles or more that come at
-least three cycles apart.
+The delay line has no reset. It fills with ones while the synchronizer is
+low and clears once the synchronizer is released, so any core reset of the
+required length flushes its power-up state.
 
 Every clock gate is forced on while a reset that reaches its flops is
 asserted, cross-side copies included, so that synchronous resets take effect

@@ -174,10 +174,14 @@ Release 1.2 was to remove a hazard of the core reset as a functional ECO on
 release 1.1's routed database (F6), with spare cells. In release 1.1 a
 `core_rst_n` pulse shorter than the interface's 20 cycles holds the core
 logic in reset for only N - 13 edges, so a pulse of 13 cycles or less never
-resets the core sides of the FIFOs. Specification section 9.3.1 and
-interface section 5.1 give release 1.2's sequence and rules beside release
-1.1's. Work on it stopped for the mended faults above, and it is not part of
-the current design.
+resets the core sides of the FIFOs. Its controller was to run the whole
+sequence of a 17-cycle pulse for any pulse that the synchronizer catches,
+`core_clk` stopped included, so that `core_rst_n` could be a pulse of any
+length once the first reset after power-up has held it low for 21 cycles,
+with releases of at least two cycles and the port clocks under 6.0 ns
+(`eco/reset_stretch.patch`, `runs/e1_functional_eco.rst`). Work on it
+stopped for the mended faults above. It is not part of the current design,
+and the specification and interface give the current design's rules only.
 
 Its material stays in the tree, outside `make signoff` and CI: the patches
 `eco/reset_stretch.patch` and `eco/bench_resets.patch` with the fault
@@ -235,8 +239,9 @@ Known weaknesses, noticed and left as they are:
   overflows.
 - Two interface rules cannot be checked by static timing: `rec_clk` and
   `host_clk` must keep running through a core reset sequence with a period
-  under 7.0 ns in this release, and `core_rst_n` must be held low for at
-  least 20 cycles.
+  under 7.0 ns, and `core_rst_n` must be held low for at least 20 cycles
+  with `core_clk` running, with releases of at least three cycles
+  (interface section 5.1).
 - The flow's global routing took the core tree's trunk net
   `clknet_1_1_0_cdr.clk_regs`, which also drove two registers, on M2 to M4,
   although clock nets are given M5 and above; why was not traced. The clock
