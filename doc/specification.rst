@@ -289,6 +289,14 @@ reaches 252 words it closes, and the other bank opens if it is empty. With
 no bank open, the fail record is dropped and counted, and hit counting goes
 on.
 
+Fail records reach the bank through a queue of eight entries, which waits
+while a summary is written (6.3). The worst case is a summary that waited
+for a bank and is written when a bank opens inside a record. It holds the
+queue for four cycles while one fail record is queued and one more arrives
+in every cycle, so the queue needs five entries. A full queue still takes a
+record in a cycle that pops one. A record lost to a full queue would be
+counted in ``fails_dropped``, and this never occurs at the depth of eight.
+
 6.3 Summaries
 -------------
 
@@ -327,10 +335,13 @@ never changes on an edge where the macros write.
 
 The first sample or configuration beat after a record ends waits in the
 unpacker until no valid half or end marker of that record is left in stages
-C1 to C16. Configuration writes therefore never change the settings under
-the tail of a record, a mask write never meets a lane read, and the four
-summary words of a record are written before the first fail record of the
-next one can arrive. The pipeline clock gate follows the same condition. An
+C1 to C16, and the pipeline clock gate follows the same condition.
+Configuration writes therefore never change the settings under the tail of
+a record, and a mask write never meets a lane read. A record end also
+reaches the log writer at least 15 cycles before the first fail record of
+the next record, so with a bank open its four summary words are written
+first. A summary that waits for a bank is written when a bank opens (6.3),
+which can be inside a later record. An
 aborted record (a configuration write inside a record, or a reset of the
 record side) ends with an end marker that travels the pipeline without
 samples.

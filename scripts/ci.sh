@@ -93,6 +93,11 @@ record formal_bad $?
 bash tests/formal/mutant_equiv.sh "$PWD/$OUT/mutant_equiv" > "$OUT/mutant_equiv.log" 2>&1
 record mutant_equiv $?
 
+# Fail queue and staged record end never lost, with the bad inputs that
+# must fail (shorter queue, no wait in the unpacker, closer record ends)
+bash tests/formal/log_queue.sh "$PWD/$OUT/log_queue" > "$OUT/log_queue.log" 2>&1
+record log_queue $?
+
 wait "$function_job"
 record function $?
 

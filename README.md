@@ -233,19 +233,33 @@ Known weaknesses, noticed and left as they are:
   stimulus (every half failing, fixed phase). `rec_reset_wait` holds
   `rec_rst_n` for three `rec_clk` cycles at one phase of that clock, with
   records of two beats and no waiting configuration beat.
-- The fail queue's depth of eight rests on reasoning (one entry queued and
-  four arriving while a summary is written, with records separated by the
-  unpacker's gap) and on the bench run, not on a proof that the queue never
-  overflows.
+- The proof of the fail queue (`tests/formal/log_queue.sh`) covers the
+  functional mode only (`scan_mode` low), and the chain from the unpacker to
+  the hit counter is wired in its harness by hand, as in `kendang_emt`,
+  which was checked by reading and not by a tool. `QUEUE_DEPTH` must be a
+  power of two, since the queue's pointers wrap there, and nothing checks
+  it. Depth 5 would prove free of overflow but write past the array. The
+  comment above the unpacker's wait says that a record's summary is written
+  before the next record's first fail record, which holds only with a bank
+  open (specification section 7 states the case). The RTL's comment was
+  left as it is, since an RTL change reruns the whole flow.
 - Two interface rules cannot be checked by static timing: `rec_clk` and
   `host_clk` must keep running through a core reset sequence with a period
   under 7.0 ns, and `core_rst_n` must be held low for at least 20 cycles
   with `core_clk` running, with releases of at least three cycles
   (interface section 5.1).
-- The flow's global routing took the core tree's trunk net
-  `clknet_1_1_0_cdr.clk_regs`, which also drove two registers, on M2 to M4,
-  although clock nets are given M5 and above; why was not traced. The clock
-  stage buffers such registers after the ECO instead.
+- The global router gives the `-clock` layers (M5 and above) to clock nets
+  that drive no register or macro clock pin only. The tree builder left
+  `unpack.beat_dropped` as a cluster of one on the core tree's trunk net
+  `clknet_1_1_0_cdr.clk_regs`, and the chain reordering put a lockup latch
+  beside it, so the trunk was routed on M2 to M4
+  (`runs/f7_trunk_net_trace.rst`). The clock stage buffers such registers
+  after the ECO. Buffering them after the tree, before the chain
+  reordering and hold repair, would avoid the stage's second hold repair,
+  and has not been built. The comment in `flow/grt_pre.tcl` gives a reason
+  for the `-clock` layers that this rule does not bear out. It is left as
+  it is until the next flow change, since a change of that file reruns the
+  flow.
 - The signed-off database comes from the clock stage run twice: once with
   the buffer alone, and once more, with its hold rounds, on its own result.
   A clean `make signoff` runs both in one pass, which has not been run. The
@@ -289,9 +303,10 @@ command on the sources (lock, design, bench, coverage, mutants), the flow
 through global placement, `signoff run --early` on the placed database, the
 floorplan and scan check (frozen outline included), the FFE check at three
 and five taps, the four-state reset simulation, the shift simulation through
-every chain, the proof that `scan_mode` blocks every mask macro write and the
-proofs that the two surviving mutants are equivalent, each own check also on
-a bad input that must fail. It first makes the bench copy (`make source`)
+every chain, the proof that `scan_mode` blocks every mask macro write, the
+proofs that the two surviving mutants are equivalent, and the proof that the
+fail queue never overflows and a staged record end is never replaced, each
+own check also on a bad input that must fail. It first makes the bench copy (`make source`)
 that the sign-off configuration reads.
 
 | Command | Does |
@@ -306,6 +321,10 @@ that the sign-off configuration reads.
 | `make own-checks` | The own checks on `build/kendang_emt_eco`: clock trees, SLVT share, TT hold, hold-buffer breakdown by corner, the ECO's removal guard, DFE loop slack, reset to port, scan chains on the tree step's and the final database, shift and reset simulations, and the bad inputs that seven of them must fail |
 | `make eco-source`, `eco-synth`, `fe-eco`, `own-checks-12` | Release 1.2's patched copy, its synthesis, its functional ECO and its own checks, meant for commit `cb7a969` (section "Release 1.2 (on hold)") |
 | `make cases` | Regenerates the bench cases from the reference model |
+
+`scripts/clock_net_layers.tcl` gives each clock net's wire by layer and
+router class, and `scripts/trunk_buffer_grt.tcl` the global-route trial of
+`runs/f7_trunk_net_trace.rst`.
 
 Reports for the hold report, run by hand on a routed database:
 `scripts/hold_estimate_error.tcl` (hold slack on placement estimates against
