@@ -232,3 +232,12 @@ something is kept beside this table.
      - 0 (router, deck)
      - 6,678
      - ``f7_mended_rtl.rst``
+   * - F8
+     - One clean ``make signoff`` of the current design from an empty build folder (stage inputs of ``0abafb0``), the clock stage in one pass; SIGNOFF PASS, own checks 22 of 22, every figure equal to F7's final database. ``--release`` PASS (release 1.3)
+     - +5.98 (sign-off, SS)
+     - 0
+     - +7.11 ps at FF; 1,523 buffers, 111.0 um2, 1.66%
+     - 0
+     - 0 (router, deck)
+     - 6,678
+     - ``f8_clean_run.rst``

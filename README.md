@@ -17,20 +17,19 @@ unit: the mask copies in four facing pairs along the north edge, the FIFO
 column on the west edge, the log banks in the south-east corner, and the
 FFE, CDR, DFE and fold logic in the south band from west to east.
 
-**Status: the current design is release 1.1's RTL with two faults mended,
-laid out afresh by run F7. Its final database passes the whole sign-off
-(SIGNOFF PASS, 30 checks) and the own checks (22 of 22). Setup is +5.98 ps
-at SS and hold +7.1 ps or more at every corner in both modes.** The
-figures below are F7's: flow and timing ECO on the content of commit
-`defa75f`, the clock stage of commit `86c5741`, and the sign-off and own
-checks on the content of commit `5184049`. The database was built by
-`make signoff`'s stages, but the clock stage ran in two passes, the second
-(with its hold rounds, added after the first) on the first's output. One
-clean `make signoff` that gives the same result has not been run, and no
-`--release` run was made, so the current design is not a declared release.
+**Status: the current design is release 1.1's RTL with two faults mended.
+One clean `make signoff` from an empty build folder (run F8,
+`runs/f8_clean_run.rst`) builds its final database in one pass and passes
+the whole sign-off (SIGNOFF PASS, 29 checks) and the own checks (22 of 22).
+Setup is +5.98 ps at SS and hold +7.1 ps or more at every corner in both
+modes. A `signoff run --release` on F8's build passed as well (29 checks), so the
+current design is declared as release 1.3. Release 1.2 stays on hold.** F8 ran on the stage inputs of commit `0abafb0`,
+which later commits up to `5325a04` leave unchanged, and it repeats run F7
+(`runs/f7_mended_rtl.rst`) figure for figure, so the figures below, taken
+from F7's final database, are F8's as well.
 
 Release 1.1 (commit `2f60916`, run F6, `runs/f6_release_1_1.rst`) is the
-last signed-off release, and carries both faults. To rebuild it,
+release before it, and carries both faults. To rebuild it,
 `git checkout 2f60916`, then `make signoff`. Release 1.0 (commit `384eef3`,
 run F3, `runs/f3_clean_run.rst`) signed off with 4,462 hold buffers (325.3
 um2), carries both faults as well, and rebuilds the same way from its
@@ -45,7 +44,7 @@ rest on the macros' typical-only Liberty or power are estimates. The table
 gives the current design's figures, from run F7 after its clock stage, and
 release 1.1's from run F6.
 
-| Target | Specification | F7 (current design) | F6 (release 1.1) | Source |
+| Target | Specification | F7 and F8 (current design) | F6 (release 1.1) | Source |
 |---|---|---|---|---|
 | Throughput | 8 samples per core cycle | 8.000 | 8.000 | bench `workload` |
 | Synthesized cells | about 50,000 (FFE_TAPS 3 to 5) | 50,639 at 4 taps | 48,613 | synthesis |
@@ -72,7 +71,7 @@ release 1.1's from run F6.
 | Coverage | 90% lines and branches | 99.50% lines, 98.66% branches | -- | sign-off |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 95% (19 of 20); both survivors proved equivalent at every port | -- | sign-off, `tests/formal/mutant_equiv.sh` |
 | Faults of the mended RTL | each caught | 2 of 2 caught (`bank_reopen`, `rec_reset_wait`) | -- | sign-off `faults` |
-| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the content of `5184049` | SIGNOFF PASS (`--release` on `2f60916`) | sign-off |
+| Whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the content of `5184049` (F7); 29 checks in F8's `make signoff` | SIGNOFF PASS (`--release` on `2f60916`) | sign-off |
 | Own checks with their bad inputs | pass | 22 of 22; every bad input fails | 22 of 22 | `scripts/own_checks.sh` |
 | Hand-off views | read back | SDC of both modes at 3 corners equal to own constraints; models within 6.3 ps of the flat block (limit 10); abstract held to the GDS; every bad input refused | models within 5.8 ps | `make views`, `views/summary.txt` |
 
@@ -222,10 +221,14 @@ hold report and integration notes on that database, the corrections of the
 interface and specification, and the mutant proofs on the eight-entry fail
 queue.
 
-Open: one clean `make signoff` of the current design, in which the clock
-stage runs once, and its `--release` run. Release 1.2 is on hold (section
-above). The hand-off views have not been read into a
-chip-level run.
+Closed since: one clean `make signoff` of the current design (F8) and its
+`--release` run (release 1.3), the proof that the fail queue never
+overflows and that a staged record end is never replaced (CI), the trace of
+the trunk net routed below M5, and the core reset rules of the current
+design stated once in interface section 5.1.
+
+Open: release 1.2 is on hold (section above). The hand-off views have not
+been read into a chip-level run.
 
 Known weaknesses, noticed and left as they are:
 - The bench run `bank_reopen` cannot see the cycle in which a bank opens,
@@ -260,12 +263,9 @@ Known weaknesses, noticed and left as they are:
   for the `-clock` layers that this rule does not bear out. It is left as
   it is until the next flow change, since a change of that file reruns the
   flow.
-- The signed-off database comes from the clock stage run twice: once with
-  the buffer alone, and once more, with its hold rounds, on its own result.
-  A clean `make signoff` runs both in one pass, which has not been run. The
-  first pass moved the arrivals of whole branches (hold at SS and TT fell
-  by about 4 ps as well), and the second pass's routing brought them back
-  to within 0.05 ps of the ECO's figures. Why was not traced.
+- The clock stage's first hold round finds hold at FF at +1.0 ps after
+  the trunk net's buffer, and why its routing moves the arrivals of whole
+  branches was not traced. Its hold round repairs it (runs F7 and F8).
 - Setup at SS leaves 6.0 ps and hold at FF 7.1 ps. Flat timing at
   a top can read hold inside a block 4 to 6 ps worse than the block alone
   (the sign-off command's closing notes, section asap7); no run of this
